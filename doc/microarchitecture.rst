@@ -1,0 +1,222 @@
+Logit processor microarchitecture
+=================================
+
+The top, ``rtl/logit_proc.sv``, only connects the units. Each unit has one
+file under ``rtl/`` with the module of the same name. All core-domain
+logic runs on ``clk`` and resets synchronously on ``core_reset`` (active
+high, from ``reset_sync``). Nothing between the ingress and the survivor
+queue stalls: a beat accepted on the logit port flows through every stage
+at one stage per cycle, and the port stops accepting beats early enough
+for the queue and the chunk ring to take every beat in flight.
+
+Every flip-flop either resets synchronously or has no reset. No flip-flop
+has an asynchronous reset, except inside ``reset_sync``.
+
+Clocks and resets
+-----------------
+
+``reset_sync`` (``clk``, ``reset_n_in``, ``reset_out``) holds two flip-flops
+cleared asynchronously by ``reset_n_in`` and released synchronously,
+followed by two plain flip-flops, so that ``reset_out`` (active high) both
+asserts and releases on a ``clk`` edge. Three instances exist:
+``rst_n`` into ``clk`` (``core_reset``), ``hresetn`` into ``clk``
+(``fabric_reset_core``) and ``rst_n`` into ``hclk`` (``core_reset_fabric``).
+``hresetn`` itself resets the ``hclk`` flip-flops synchronously.
+
+``bit_sync`` (``clk``, ``in``, ``out``): two flip-flops, no reset.
+
+``clock_gate`` (``clk``, ``enable``, ``test_enable``, ``gated_clk``) holds
+``ICGx1_ASAP7_75t_L`` (pins ``CLK``, ``ENA``, ``SE``, ``GCLK``).
+``test_enable`` is ``scan_en`` at the top.
+
+``sram_256x128`` and ``sram_64x256`` hold ``fakeram_256x128`` and
+``fakeram7_64x256`` (pins ``clk``, ``ce_in``, ``we_in``, ``addr_in``,
+``wd_in``, ``rd_out``). A read returns the word on ``rd_out`` after the next
+edge; ``rd_out`` is undefined after a cycle without ``ce_in``, so the wrapper
+ports are ``clk``, ``enable``, ``write``, ``address``, ``wdata``, ``rdata``
+and callers register ``rdata`` only in the cycle after a read.
+
+Stage latencies
+---------------
+
+Each stage is a fixed pipeline. The latencies are localparams of their
+units and the survivor queue's margin is derived from their sum.
+
+============================ ======= =====================================
+Path                         Cycles  Notes
+============================ ======= =====================================
+tready flop to ``beat_*``    1       input register
+``beat_*`` to ``lane_*``     4       bitmap and ancestor row read, compares
+``lane_*`` to ``scaled_*``   2       ``scale_lane``
+``scaled_*`` to push         2       ``survivor_filter``
+push to ``almost_full``      1       registered in ``survivor_queue``
+``almost_full`` to tready    1       registered in ``logit_ingress``
+============================ ======= =====================================
+
+Units
+-----
+
+logit_ingress
+~~~~~~~~~~~~~
+
+Registers every port input, so a beat accepted at an edge appears on
+``beat_*`` with ``beat_valid`` for one cycle after it. ``beat_index`` counts
+beats from 0 within the node, ``beat_first`` marks beat 0 (the first beat
+after a TLAST or after reset), ``beat_last`` copies TLAST.
+
+``s_logit_tready`` is a flip-flop output ANDed with ``~core_reset``. Its
+next value is 1 only when ``queue_almost_full`` is 0 and, if the next beat
+will have an index whose low 8 bits are 0 (it opens a new quarter of the
+chunk ring), a quarter credit is left. Credits start at 4 after reset, a
+beat that opens a quarter takes one, and each ``quarter_free`` pulse (at most
+one per cycle) returns one.
+
+context_lookup
+~~~~~~~~~~~~~~
+
+Holds the four bitmap macros (``sram_256x128``, BM0 to BM3) and the ancestor
+macro (``sram_64x256``). Token ``t = 8 * index + lane`` is bit ``t[6:0]`` of
+row ``t[14:7]`` of macro ``t[16:15]``. The bitmap is read for a beat whose
+``index[3:0]`` is 0 or that is the node's first beat; the word is kept for the
+next beats of the same row. The ancestor row of ``beat_node`` is read for a
+node's first beat and kept for its beats. A lane is penalized when its
+bitmap bit is 1 or its token equals one of the first ``count`` ancestors,
+where ``count`` is ``descriptor_counts[4*node +: 4]``.
+
+``node_factor_*`` and ``node_p`` are loaded from the committed set when a
+node's first beat leaves the unit (``lane_first``), are valid with every
+beat of that node, and ``commit_taken`` pulses then.
+
+Host port: ``host_mem_request`` is held with its payload until
+``host_mem_ack`` pulses for one cycle, with ``host_mem_rdata`` in that cycle.
+``host_mem_bitmap`` selects the bitmap (word ``j`` = ``host_mem_address``,
+bits ``32j+31:32j`` of the map: macro ``j[11:10]``, row ``j[9:2]``, segment
+``j[1:0]``) or the ancestors (``host_mem_address[8:0]`` = ``8n + w``: row
+``n``, bits ``32w+31:32w``). A write is a read of the row and a write of the
+merged row. The datapath's reads have priority; the host uses cycles in
+which the datapath does not read that macro.
+
+scale_lane
+~~~~~~~~~~
+
+Two-stage pipeline. Selects the factor, multiplies with round to nearest
+even, applies the special cases and the mask, and gives the scaled BF16 and
+its key as the specification defines. ``in_tag`` is delayed alongside
+(``TAG_BITS`` wide); only lane 0 carries the beat's tag.
+
+chunk_store
+~~~~~~~~~~~
+
+Holds the four chunk macros (CB0 to CB3) as a ring of 256-word quarters.
+A beat whose ``in_index[7:0]`` is 0 opens the next quarter of the ring; the
+ingress credits guarantee that it is free. Beat ``in_index[7:0]`` is written
+at that word of the quarter. A chunk ends on ``in_index[8:0] = 511`` or on
+``in_last``. The unit keeps the chunk's maximum key, the node's running
+maximum and the count of unmasked keys (``key != 0``) of the node,
+saturating at ``K + 1``.
+
+The reader starts a chunk the cycle after its last word is written, once
+the previous chunk's read is done, and when fewer than two node results are
+outstanding (node-ending chunks started minus ``result_pop`` pulses). It
+reads one word per cycle. With each word it gives ``read_reference`` (the
+reference of the chunk, as an integer-valued BF16), ``read_has_reference``,
+``read_shift`` (``min(Rc - Rp, 48)`` when the reference rose since the
+node's previous chunk, else 0), ``read_chunk_first``, ``read_chunk_last``,
+``read_node_end`` (the chunk ends its node), ``read_node``, ``read_p`` and
+``read_unmasked`` (the node's count, valid on a node-ending chunk). When
+the reader has read the last word that it needs from a quarter it pulses
+``quarter_free``.
+
+exp2_lane
+~~~~~~~~~
+
+Fixed-latency pipeline (``LATENCY`` localparam, at most 4) from ``value``
+and ``reference`` to the 31-bit ``term`` of the specification. A masked value
+(``0xFF80``) or ``has_reference = 0`` gives 0. ``in_tag`` is delayed
+alongside. ``candidate_emit`` holds one more instance.
+
+sum_accumulator
+~~~~~~~~~~~~~~~
+
+Adds the eight terms of each word in a pipelined tree into the 48-bit sum.
+On a chunk's first word it first shifts the sum right by ``read_shift``. A
+node's first chunk starts from 0. On the last word of a node-ending chunk it
+pushes ``(sum, reference, has_reference, node, p, unmasked)`` into a two-entry
+result queue read by ``candidate_emit`` with ``result_pop``.
+
+survivor_filter
+~~~~~~~~~~~~~~~
+
+Two-stage pipeline. A lane survives when its key is above the effective
+threshold: ``threshold_key`` when ``threshold_seq`` equals the filter's own
+node sequence, else 0. The filter's sequence counts the last beats that it
+has passed. The survivors of a beat are compacted in lane order into
+``push_entries`` (entry ``i`` at bits ``33i+32:33i``: key 32:17, token 16:0,
+token = ``{index, lane}``), with ``push_count`` of them. On a node's last
+beat ``push_end`` adds an end marker after them, with ``push_end_node``.
+
+survivor_queue
+~~~~~~~~~~~~~~
+
+``DEPTH`` entries of ``{end, key, token}``; an end marker carries the node
+index in its token field. Takes up to nine writes per cycle. ``almost_full``
+is registered and is 1 when the free entries are fewer than nine times the
+beats that can still arrive after it rises. The head filter drops, up to
+four per cycle, entries at the head whose key is not above
+``threshold_key`` while ``threshold_seq`` equals the sequence of the node at
+the head (end markers popped so far); it never drops an end marker. The
+head is presented on ``head_*`` and leaves on ``head_pop``.
+
+topk_list
+~~~~~~~~~
+
+K entries of ``{valid, key, token}`` in order. In each cycle with
+``head_valid``: an entry is inserted and popped, or an end marker is taken
+and popped if the snapshot is free (the list is copied into the snapshot
+entries beside it in one cycle and cleared, and the list's sequence
+increments), else the head is held. ``threshold_key`` is registered: the
+bottom key when all K entries are valid, else 0. ``threshold_seq`` is the
+list's sequence.
+
+The snapshot sends its entries in order on ``snap_*``: ``snap_entry`` is 1
+for a valid entry, ``snap_last`` marks the node's last item. A list with no
+valid entry sends one item with ``snap_entry = 0`` and ``snap_last = 1``.
+An item leaves when ``snap_valid`` and ``snap_ready`` are both 1.
+
+candidate_emit
+~~~~~~~~~~~~~~
+
+Takes one result and one node's snapshot items at a time. Computes ``Q``
+(sequential division), ``p * S``, each item's weight with its own
+``exp2_lane`` against the result's reference, the probability, the running
+weight, the stop and the flags, and drives the candidate port through an
+output register. Items after the stop are drained without output.
+``m_cand_tvalid`` is a flip-flop output ANDed with ``~core_reset``.
+
+ahb_slave
+~~~~~~~~~
+
+On ``hclk``, reset by ``hresetn``. Decodes the address phase (size, map).
+An illegal access, or any access while ``core_reset_fabric`` is 1, gets the
+two-cycle ERROR response. A legal one pulses ``request`` with ``write``,
+``address`` (``haddr[15:2]``) and, for a write, ``wdata`` taken in the data
+phase, and holds ``hreadyout`` low until ``done`` (with ``rdata``), or ends
+with ERROR if ``core_reset_fabric`` rises first.
+
+host_crossing
+~~~~~~~~~~~~~
+
+Four-phase request and acknowledge with the payload held stable, a
+``bit_sync`` each way. The fabric end takes ``fabric_request`` and its
+payload, raises the request, and on the synchronized acknowledge pulses
+``fabric_done`` with ``fabric_rdata`` and drops the request. The core end
+pulses ``core_request`` with the held payload when the synchronized request
+rises, raises the acknowledge with ``core_rdata`` held on ``core_done``,
+and drops it when the request falls. Each end is cleared by its reset.
+
+config_regs
+~~~~~~~~~~~
+
+Serves ``request`` in the core domain and answers with a ``done`` pulse and
+``rdata``: the registers of the interface guide, the descriptor table, and
+the memories through the ``mem_*`` port of ``context_lookup``.

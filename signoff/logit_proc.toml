@@ -1,0 +1,43 @@
+# Logit processor sign-off set-up
+include = "signoff/logit_proc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/logit_proc/1_synth.v"
+odb = "build/logit_proc/final.odb"
+gds = "build/logit_proc/final.gds"
+
+# Macros with their behavioural models
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[sim]
+models = ["sim/ICGx1_ASAP7_75t_L.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+# Scan added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped after the floorplan and stitched after global placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "each reset enters the other clock's domain through a reset synchronizer"
