@@ -9,9 +9,9 @@ and at node end sends the listed tokens with FP32 probabilities until their
 cumulative weight reaches p of the sum.
 
 This document fixes the arithmetic bit for bit, the behaviour at the ports
-and the sizes. The port and register tables are in the interface guide
-(``doc/interface.rst``), and the floorplan and clocking in the plan
-(``doc/plan.rst``).
+and the sizes. The port and register tables are in the *Logit processor
+interface guide*, and the floorplan and clocking in the *Logit processor
+plan*.
 
 Parameters
 ----------
@@ -232,9 +232,11 @@ result must not depend on it.
 Resets
 ------
 
-Both resets are active low. Each enters the other domain through a reset
-synchronizer followed by two plain flip-flops, so that every flip-flop sees
-a reset that asserts and releases on its own clock edge.
+Both resets are active low. ``rst_n`` enters both clock domains, and
+``hresetn`` the core domain, through a reset synchronizer followed by two
+plain flip-flops. The fabric-side flip-flops take ``hresetn`` directly, so
+that every flip-flop sees a reset that asserts and releases on its own clock
+edge.
 
 =========== ======================================================== =================================
 Reset       What it clears                                           Minimum low time
@@ -245,9 +247,10 @@ Reset       What it clears                                           Minimum low
             host crossing; not the datapath, registers or memories   cycles, both clocks running
 =========== ======================================================== =================================
 
-A core reset ends the node in flight. The engine must restart that node at
-token 0 after the reset, and the verifier must drop any list of that node
-that it has not seen end with TLAST. The memories keep their contents, and
+A core reset ends the node in flight and every node whose candidate list
+has not ended with TLAST. The engine must send each of those nodes again
+from token 0 after the reset, and the verifier must drop any list that it
+has not seen end with TLAST. The memories keep their contents, and
 the registers return to their reset values.
 
 While the core is in reset, ``s_logit_tready`` and ``m_cand_tvalid`` are low

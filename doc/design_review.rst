@@ -1,0 +1,184 @@
+Logit processor design review
+=============================
+
+The plan was reviewed against the requirements alone, by working concrete
+cases through it and recomputing its budgets. R1 to R12 came from that
+review and R13 to R16 from a second review of the specification. Each row
+gives the failing case, its severity, the fix that is now in the design and
+the run that covers it. A cover marked planned has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Cover
+   * - R1
+     - The host writes p = 0.5 during node 7, which had p = 0.9. Node 8's
+       first beat loads 0.5 into a single working set about 520 cycles
+       before node 7's sum reaches the output stage, so node 7 stops at 0.5.
+       Factors loaded at ingress hit node 7's last beats the same way.
+     - serious
+     - p travels with its node through the result queue, and a node takes
+       its factors when its first beat reaches the scale lanes.
+     - ``test=commit`` (planned)
+   * - R2
+     - The three factors and p take several AHB writes, spread over 30 to
+       50 core cycles. A node that starts in between gets the new plain
+       factor with the old penalized ones, so a penalized logit of 10 scales
+       to 12.0 instead of 24.0.
+     - serious
+     - Shadow registers and a ``COMMIT`` register. A node takes the last
+       committed set as a whole.
+     - ``test=commit`` (planned)
+   * - R3
+     - With a one-bit node sequence, a node with no survivor lets the
+       prefilter run two nodes ahead of the list, and node n + 2 is filtered
+       against node n's bottom key. Its list comes out wrong or empty.
+     - serious
+     - Every node puts an end marker into the survivor queue, which bounds
+       the nodes in flight, and the threshold's sequence number is one bit
+       wider than that bound. After a node's end marker the threshold is the
+       lowest key.
+     - ``test=backpressure``, verifier held off across full and fully
+       masked nodes (planned)
+   * - R4
+     - p = 1.0 with five unmasked tokens, four of 0.5 in chunk 0 and one of
+       2.5 in chunk 1. The truncated sum is 1,518,500,250 and the weights
+       add to one less, so the stop never fires. The output runs past the
+       last valid entry or flags a cut that K did not make.
+     - serious
+     - The output also stops after the last valid entry, and the cut-short
+       flag needs K entries sent without reaching p (and, since R14, more
+       than K unmasked logits).
+     - ``test=cases``, the R4 node and a short list under a mask (planned)
+   * - R5
+     - A 128,256-token node ends with a 160-word chunk. With chunks fixed to
+       two quarters, the next node's first chunk waits 96 cycles for a
+       quarter, and up to 255 for other lengths, against 10 cycles of
+       bubbles per boundary.
+     - minor
+     - The ring is allocated by quarter, and the ingress holds quarter
+       credits, so a wait for a quarter stops the logit port.
+     - ``test=cases``, 128,256-token and 4,096m + 8 nodes with the wait
+       cycles counted (planned)
+   * - R6
+     - A factor of 1,440 on logits 30 and 25 gives 43,264 and 36,096. A
+       reference clamped to 16 bits makes both weights 1.0, so each gets 0.5
+       instead of 1 and 2\ :sup:`-7168`. A lone allowed token at -36,096
+       gets about 1/131,072 instead of 1.0.
+     - serious
+     - The reference is an integer-valued BF16, exact over the whole range.
+       A distance past the term's range gives zero, and the sum's shift
+       saturates at 48.
+     - ``test=cases``, the R6 pair and lone token against the model
+       (planned)
+   * - R7
+     - ``rst_n`` falls 300 ps after an edge. ``s_logit_tready`` and
+       ``m_cand_tvalid`` stay high until the next edge, where a beat is
+       taken into a register being cleared and a candidate leaves a core in
+       reset.
+     - serious
+     - Both signals are gated by the core's synchronized reset, a written
+       exception to the rule of no logic at the ports. No handshake
+       completes from the third ``clk`` edge after the fall.
+     - ``test=core_reset``, resets at several phases of the traffic
+       (planned)
+   * - R8
+     - ``hresetn`` rises after edge E0 and the master's first address phase
+       is sampled at E1. A local synchronizer holds the slave in reset
+       through E2, so the address phase is lost and its data phase ends
+       OKAY.
+     - serious
+     - The system releases ``hresetn`` on ``hclk``, as AHB-Lite requires,
+       and the fabric flip-flops take it directly. It is synchronized only
+       into the core domain.
+     - ``test=fabric_reset``, ``test=both_resets``, each with an access at
+       the first edge after release (planned)
+   * - R9
+     - At K = 96 the first throughput model gave 50,430 cycles (7.797 logits
+       per cycle). Survivors waiting behind a stale threshold in a nearly
+       full queue cost more, and K = 80 already missed.
+     - serious
+     - A head filter drops stale entries, up to four per cycle. The queue has
+       128 entries, 29 of them above the almost-full margin. The estimates
+       are 7.87, 7.85 and 7.82 logits per cycle at K = 48, 64 and 96.
+     - ``test=workload`` at the chosen K, and the project's throughput run
+       at K = 48 and K = 96 (planned)
+   * - R10
+     - A one-cycle copy from the list to a separate snapshot block needs
+       K x 34 wires, 3,264 at K = 96, against about 2,790 usable tracks on
+       M2, M4 and M6 across one edge of a 58 um block.
+     - serious
+     - Each snapshot entry sits beside its list entry, so the copy is local,
+       and the snapshot shifts its entries out.
+     - congestion map and top-K worst paths of the placed design at K = 64,
+       and a placement at K = 96 (planned)
+   * - R11
+     - SDFHx1 clock to output is 85 to 90 ps at SS and setup about 22 ps,
+       so 888.9 - 27 - 1.05 x 90 - 22 = 745 ps before the logic derate and
+       clock-tree OCV. The first plan's stage budget was about 40 ps
+       optimistic.
+     - minor
+     - The stage budget is 700 ps.
+     - placed timing report at SS (planned)
+   * - R12
+     - M5 and M7 run north to south, so the 128-bit buses cannot cross the
+       chunk block east to west on them.
+     - minor
+     - The buses cross on M6, which has about 1,970 tracks over the block
+       against about 550 wires.
+     - global-route congestion map over the chunk block (planned)
+   * - R13
+     - ``rst_n`` falls just before a ``clk`` edge. A synchronizer output
+       that asserts at once reaches the synchronous resets and the port
+       gates inside their setup window, so some flip-flops clear at that
+       edge and others one edge later, and the engine can see a handshake
+       that the core did not take.
+     - serious
+     - Each reset synchronizer is followed by two plain flip-flops, so its
+       output asserts and releases on clock edges. The minimum reset lengths
+       were extended to 16 ``clk`` and 8 ``hclk`` cycles to cover the
+       longer chains.
+     - ``test=core_reset``, ``test=both_resets``, ``test=crossing``, the
+       four-state reset simulation and the crossing check of sign-off
+       (planned)
+   * - R14
+     - A node has exactly K unmasked logits, so its list is complete. The
+       truncated sum still exceeds the weights' total, p = 1.0 is never
+       reached, and the cut-short flag is set on a complete list.
+     - serious
+     - The unmasked logits of each node are counted, saturating at K + 1,
+       and the flag requires more than K of them.
+     - ``test=cases``, a node of exactly K unmasked logits at p = 1.0
+       (planned)
+   * - R15
+     - A core reset in mid-node. The engine's remaining beats look like a
+       new node, starting again at token 0, so their token IDs are wrong, and
+       the verifier may keep a partial list.
+     - serious
+     - Interface rule: a core reset aborts the node in the engine and in the
+       verifier, with every node whose list has not ended, and the first
+       beat after release is token 0 of a new node.
+     - ``test=core_reset`` (planned)
+   * - R16
+     - With every AHB input meeting a flip-flop and no logic before
+       ``hreadyout``, the slave cannot insert a wait state in the cycle
+       after an address phase and still answer an IDLE with none.
+     - serious
+     - ``hreadyout`` is exempt from the port rule. It is formed from
+       ``hsel``, ``htrans`` and ``hready`` through a few gates, within the
+       1.0 ns AHB budget.
+     - ``test=host`` and every run with AHB traffic, and the port budgets of
+       sign-off (planned)
+
+The review also checked these and found them sound: the 48-bit sum holds
+131,072 terms of 1.0, fifteen 17-bit ancestors fit in a 256-bit row, the
+strict compare keeps the lower token ID at the K boundary, the AHB regions
+do not overlap, 53% utilization leaves about 0.158 um² per cell, the rows
+beside the macros are 16 um or more, every edge has room for its pins, the
+SRAM reads and the port paths fit the period, and the top-K loop closes in
+about 620 ps at K = 96.

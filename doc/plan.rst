@@ -1,0 +1,445 @@
+Logit processor plan
+====================
+
+``logit_proc`` turns the logits of one draft-tree node at a time into a
+short, sorted list of candidate tokens with FP32 probabilities. The
+LM-head engine streams eight BF16 logits per cycle into its west edge, and
+the verifier in the notch of the L takes the candidates. It is hardened on
+ASAP7 as one flat macro at 1.125 GHz, with nine SRAM macros and about 50,000
+standard cells. The arithmetic is fixed bit for bit in the *Logit processor
+specification*, and the behaviour at the ports and registers in the *Logit
+processor interface guide*. This plan gives the structure, the floorplan, the
+clocking and the budgets that implement them.
+
+Data flow
+---------
+
+A node arrives as beats of eight logits in token order. Each beat passes
+once through the ingress, the context lookup and the scale lanes, and is
+then written to the chunk ring and offered to the prefilter in the same
+cycle. Nothing after the logit port stalls. The port itself stops taking
+beats when the survivor queue is almost full or when a beat would open a
+quarter of the chunk ring that is not yet free.
+
+Two paths leave the chunk ring. The chunk reader reads each chunk back once
+its reference is known and adds its exp2 weights to the node's sum. The
+prefilter passes a logit only if its key is above the list's threshold, and
+the survivor queue feeds the top-K list one insertion per cycle. At node
+end the list is copied into its snapshot, and the output stage turns the
+snapshot's keys into probabilities, stops at p and drives the candidate
+port.
+
+===== =================================== ======== ==================================================
+Stage Unit                                Cycles   Function
+===== =================================== ======== ==================================================
+1     ``logit_ingress``                   1        port register, beat index, node start and end,
+                                                   ``s_logit_tready`` from the queue and ring credits
+2     ``context_lookup``                  4        bitmap word and ancestor row reads, 8 x 15 token
+                                                   compares, committed set taken at node start,
+                                                   host access to both memories
+3     ``scale_lane`` (x8)                 2        factor select, BF16 product rounded to nearest
+                                                   even, special cases, mask, key
+4     ``chunk_store``                     1 word   ring of four quarters, chunk and running maximum,
+                                          per      reference, unmasked count, chunk reader
+                                          cycle
+5     ``exp2_lane`` (x8),                 up to 4, exp2 term by table and interpolation, 8-input
+      ``sum_accumulator``                 then     adder tree, 48-bit sum with its right shift,
+                                          tree     two-entry result queue
+6     ``survivor_filter``,                2, then  threshold compare, compaction in lane order,
+      ``survivor_queue``                  1        9 writes and 1 read per cycle, head filter
+7     ``topk_list``                       1 per    K sorted entries, threshold, snapshot entries
+                                          item
+8     ``candidate_emit``                  about 40 reciprocal of the sum, weight and probability
+                                          + K      per entry, top-p stop, flags, port register
+Host  ``ahb_slave``, ``host_crossing``,   crossing AHB-Lite slave on ``hclk``, four-phase crossing,
+      ``config_regs``                              registers and descriptor table on ``clk``
+===== =================================== ======== ==================================================
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper
+(``sram_256x128``, ``sram_64x256``, ``clock_gate``, ``bit_sync`` and
+``reset_sync``), and every unit has its own file.
+
+Number formats
+--------------
+
+=========================== ===================================================
+Quantity                    Format
+=========================== ===================================================
+Logit, factor, scaled logit BF16, subnormal operands taken as zero
+Key                         16-bit unsigned, order-preserving image of the
+                            scaled value, 0 for a masked logit
+Token ID                    17 bits, beat index x 8 + lane
+Reference                   integer-valued BF16, the ceiling of the running
+                            maximum
+exp2 term                   unsigned, 30 fraction bits, at most 1.0
+Sum                         48-bit unsigned, 30 fraction bits
+p                           17 bits, 16 fraction bits, at most 1.0
+Probability                 FP32, rounded to nearest even
+=========================== ===================================================
+
+The bit-exact rules for each of them are in the specification's section
+Number formats.
+
+Chunk ring and the reference
+----------------------------
+
+A chunk is 512 beats (4,096 logits). The four chunk macros CB0 to CB3 form a
+ring of 256-word quarters, and a chunk takes two consecutive quarters. The
+writer puts one beat into one word per cycle. A beat whose index has its low
+8 bits at 0 opens the next quarter, and every node starts a new chunk, so a
+short last chunk takes only the quarters that it fills. The ingress holds
+four quarter credits. A beat that opens a quarter takes one, and the reader
+returns one when it leaves a quarter, so ``s_logit_tready`` falls only when
+the next beat would open a quarter that is still being read.
+
+The reader starts a chunk in the cycle after its last word is written, once
+the previous chunk's read is done and fewer than two node results wait for
+the output stage. It reads one word per cycle, so in steady state it reads
+the second half of chunk c while the writer fills the first half of chunk
+c + 2, and neither side waits.
+
+Each chunk is read against its own reference, the ceiling of the node's
+running maximum at the chunk's last word. When the reference rises from one
+chunk to the next, the sum is shifted right by the rise, truncating, before
+the new chunk's terms are added. The shift saturates at 48, and a term whose
+distance from the reference is 32 or more is zero, so a reference that
+jumps by thousands costs nothing. At node end the sum, the final
+reference, the node index, the node's p and its unmasked count enter the
+two-entry result queue, which is how each node keeps the p that was
+committed at its first beat.
+
+Top-K list and the prefilter
+----------------------------
+
+The list is a column of K entries of (valid, key, token ID). In each cycle
+the head of the survivor queue is broadcast to every entry. Each entry
+compares the head's key with its own, strictly greater, and then takes its
+upper neighbour's value, the new item or its own value, steered by its own
+compare and its neighbour's. The bottom entry falls off. The next insertion
+needs the list that this one leaves, so the whole loop (broadcast, compare,
+select and the queue's next head) closes in one cycle at the slow corner,
+with no multicycle path or other exception. A node's tokens arrive in
+increasing token ID, so the strict compare keeps the lower token ID on a tie
+without a token compare.
+
+The list is placed as one compact block, with the broadcast driven from its
+centre and each snapshot entry beside its list entry. At node end, once the
+list has taken the node's end marker, every entry is copied into its
+snapshot entry in one cycle and the list is cleared. The snapshot then
+shifts its entries out to ``candidate_emit``. If the snapshot is still busy
+when the next end marker arrives, the list holds and the queue fills.
+
+The threshold is a register, the bottom key when all K entries are valid and
+0 otherwise. It carries the list's node sequence number, which counts the end
+markers that the list has taken. The prefilter compares each key with the
+threshold only if the sequence matches its own count of nodes, and with 0
+otherwise, because a threshold from an older node would drop logits of the
+new list. Within a node the threshold only rises, so the prefilter may use
+one up to four cycles old and loses nothing.
+
+Every node puts an end marker into the survivor queue, even a node with no
+survivor, so the queue bounds the number of nodes between the prefilter and
+the list. The sequence number is ``SEQ_BITS = clog2(QUEUE_DEPTH + 64) + 1``
+bits wide, 9 bits at ``QUEUE_DEPTH = 128``, which cannot alias. The head
+filter drops up to four entries per cycle whose key is no longer above the
+current threshold of the head's node, so only live survivors cost an
+insertion cycle.
+
+Throughput
+----------
+
+The input takes one beat per cycle, 16,384 cycles for a 131,072-token node.
+The list costs input cycles only while it fills at node start. Until all K
+entries are valid, the threshold is the lowest key, and with 7.2 unmasked
+logits per beat (10% masked) the first K beats hold about 7.2K unmasked
+logits. Among these, the first K and then about ``K ln 7.2`` records must
+be inserted, one per cycle, while the input covers them in K cycles. The
+backlog at the end of the first K beats is therefore about ``K ln 7.2``
+entries (``ln 7.2 = 1.974``).
+
+The survivor queue holds 128 entries. Its almost-full flag keeps nine
+entries (eight survivors and an end marker) for every beat that can still
+arrive after the flag rises. That is 11 beats, the sum of the stage
+latencies from the ``s_logit_tready`` register to the queue's write and back,
+so the margin is 9 x 11 = 99 entries and the backlog that the queue absorbs
+before the input stops is 128 - 99 = 29 entries. The 29 entries also cover
+the 11 cycles before new survivors arrive after a stall ends, so the list
+does not idle. The input then waits about ``K ln 7.2 - 29`` cycles per node.
+Other bubbles at a node boundary stay under 10 cycles. After the last beat
+of the last node, the last chunk is read (512 cycles), and the output stage
+takes about 40 cycles and then sends at most K candidates.
+
+The bench's workload streams three 131,072-token nodes back to back with
+10% of the logits masked, and 393,216 logits must take at most
+393,216 / 7.8 = 50,412 cycles.
+
+====================================== ========== ========== ==========
+Quantity (cycles)                      K = 48     K = 64     K = 96
+====================================== ========== ========== ==========
+Fill insertions, K (1 + ln 7.2)        143        190        286
+Backlog, K ln 7.2                      95         126        190
+Input wait per node, backlog - 29      66         97         161
+Per node, 16,384 + wait + 10           16,460     16,491     16,555
+Tail, 512 + 40 + K                     600        616        648
+Three nodes and the tail               49,980     50,089     50,313
+Logits per cycle, 393,216 / total      7.87       7.85       7.82
+Margin to 50,412                       432        323        99
+====================================== ========== ========== ==========
+
+The estimate meets 7.8 at every K from 48 to 96, with the smallest margin at
+K = 96. It counts every queue entry as an insertion, while entries that
+passed a stale threshold also hold queue space until the head filter drops
+them, so the measured figure is the one that counts. The bench reports it
+at the chosen K, and a run of the project's own at K = 48 and K = 96 checks
+both ends of the range.
+
+Sizing parameter K
+------------------
+
+K is a parameter of ``logit_proc``, planned at 64 and allowed from 48 to 96.
+Cells are counted at the first synthesis, and K is then set to come nearest
+50,000 cells. Throughput holds over the whole range, so K is chosen by area
+alone.
+
+================================== ==========
+Unit group                         Cells at
+                                   K = 64
+================================== ==========
+exp2 lanes and sum                 13,000
+Top-K list and snapshot            12,000
+Survivor filter and queue          7,000
+Ingress and scale lanes            7,000
+Output stage                       5,000
+Context lookup                     3,000
+Host side                          3,000
+Chunk control                      1,000
+Total                              about 50,000
+================================== ==========
+
+About 12,000 of these are flip-flops. The queue figure was estimated for 64
+entries. The specification's 128 entries of 34 bits add about 2,200
+flip-flops and their write selection, which the first synthesis will show
+and the choice of K then absorbs.
+
+Clocks, resets and modes
+------------------------
+
+========= ======================= ================== ================
+Clock     Relation                Period in ``func`` Period in
+                                                     ``shift``
+========= ======================= ================== ================
+``clk``   core                    888.9 ps           10 ns
+``hclk``  fabric, asynchronous to 2 ns               10 ns
+          ``clk``, AHB-Lite only
+========= ======================= ================== ================
+
+The only crossings are the host crossing and the two resets. The host
+crossing is a four-phase request and acknowledge with the payload held
+stable while the request is up, so only the request and the acknowledge pass
+through a ``bit_sync`` (two flip-flops).
+
+``reset_sync`` holds two flip-flops cleared asynchronously and released on
+the clock, followed by two plain flip-flops, so its output asserts two edges
+after its input falls and releases four or five edges after it rises. No
+flip-flop outside it has an asynchronous reset, because no ASAP7 scan
+flip-flop has one.
+
+=========================== ============= ========== =========================================
+Instance                    Input         Clock      Resets
+=========================== ============= ========== =========================================
+``u_core_reset``            ``rst_n``     ``clk``    the core domain, and gates
+                                                     ``s_logit_tready`` and ``m_cand_tvalid``
+``u_core_reset_fabric``     ``rst_n``     ``hclk``   the fabric end of the crossing, and makes
+                                                     the slave answer ERROR
+``u_fabric_reset_core``     ``hresetn``   ``clk``    the core end of the crossing
+=========================== ============= ========== =========================================
+
+``hresetn`` itself resets the ``hclk`` flip-flops synchronously, because the
+system releases it on ``hclk`` and the slave must take an address phase at
+the first edge after release. The minimum reset lengths are in the
+specification's section Resets. They follow from the slowest chain that a
+reset must clear. For ``rst_n`` the fabric end of the crossing is cleared at
+most three ``hclk`` edges after the fall (6 ns), and its request needs two
+more ``clk`` edges (1.8 ns) to settle at the core end, about 8 ns in all
+against the 16 ns of 8 ``hclk`` cycles. For ``hresetn`` the same path runs
+the other way, three ``clk`` edges to clear the core end and two ``hclk``
+edges for its acknowledge to settle.
+
+There are two modes, each with its own SDC. In ``func``, ``scan_en`` is held
+at 0. In ``shift``, ``scan_en`` is held at 1, both resets are held released
+and both clocks run at 10 ns. Uncertainty is 27 ps for setup and 8 ps for
+hold in both modes, with 5% OCV derates, and hold is also met at the fast
+corner.
+
+Scan inserts 16 chains. Chains 0 to 14 hold the core flip-flops and chain 15
+the fabric flip-flops, so no chain crosses a clock. The flow swaps the
+flip-flops to SDFH cells after the floorplan and stitches the chains by
+placement after global placement. The reset synchronizers are not scanned,
+and every clock gate's test enable is ``scan_en``.
+
+Floorplan
+---------
+
+The outline is an L, a bounding box of width W = 1.3 H and height H with its
+northeast quarter (W/2 by H/2) missing, where the verifier sits. The notch
+holds no cell, wire or strap. The L's area is 0.75 W H = 0.975 H².
+Utilization is the standard-cell area plus the macro area over that area,
+53% at the start, so
+
+    H = sqrt((A_macro + N a) / (0.53 x 0.975)), W = 1.3 H
+
+where A_macro is the macro area, N the cell count and a the mean cell
+area. The macro area is fixed
+by the LEF sizes: eight 256x128 macros of 16.72 um by 84 um and one 64x256
+of 33.25 um by 46.8 um.
+
+======================== =============== ==========================================
+Item                     Value           Basis
+======================== =============== ==========================================
+Macro area               12,792 um²      8 x 16.72 x 84 + 33.25 x 46.8, exact
+Standard-cell area       7,900 um²       estimate, 50,000 cells at 0.158 um²,
+                                         replaced by the first synthesis's figure
+L area at 53%            39,041 um²      estimate, 20,692 / 0.53
+Height H                 200 um          estimate, sqrt(39,041 / 0.975)
+Width W                  260 um          estimate, 1.3 H
+======================== =============== ==========================================
+
+The figures are rounded to the placement grid (0.054 um sites, 0.27 um
+rows) when the floorplan is made. The mean cell area of 0.158 um²
+holds about 11,000 SDFHx1 (0.365 um² each) and 39,000 gates of
+about 0.1 um².
+
+With H = 200 um and W = 260 um the west leg is 130 um wide and 200 um tall,
+and the southeast leg 130 um wide and 100 um tall. The data flow runs from
+the west edge through the west leg, turns at the inner corner of the notch
+and leaves on the notch's inner edges, and the host side fills the south of
+the southeast leg.
+
+================================== ==================================================
+Region                             Contents
+================================== ==================================================
+West leg, west strip, mid-height   ``logit_ingress``, ``scale_lane``\ s, ancestor
+                                   compares, ``survivor_filter``, ``survivor_queue``
+West leg, east of the chunk block, ``exp2_lane``\ s and ``sum_accumulator``
+and west part of the SE leg
+Around the inner corner            ``topk_list`` with its snapshot, about 60 um square
+                                   at K = 64 (75 um at K = 96), then
+                                   ``candidate_emit``
+SE leg, south                      ``ahb_slave``, ``host_crossing``, ``config_regs``
+================================== ==================================================
+
+The macros sit on the die edges so that the rows beside them are either
+absent or at least 14 um tall. A fakeram macro has its pins on its west edge
+in R0, so MY faces them east.
+
+=========== ================================ ============ =================================
+Macros      Place                            Orientation  Pins face
+=========== ================================ ============ =================================
+Ancestor    northwest corner, flush with the MY           east, toward the ingress
+(64x256)    north and west edges
+CB0 to CB3  west leg, centre, a 2 x 2 block  west column  west column to the writer,
+            flush with the south edge,       R0, east     east column to the reader
+            33.4 um by 168 um, two columns   column MY
+            back to back
+BM0 to BM3  SE leg, east end, flush with the MY, R0,      BM0 and BM1 into one channel,
+            south edge, in a row of two      MY, R0       BM2 and BM3 into the other,
+            pairs, each pair around its own               none toward the die edge
+            channel
+=========== ================================ ============ =================================
+
+The chunk block leaves 32 um of rows above it, and the bitmap row 16 um. The
+128-bit buses to the far column of the chunk block cross it on M6, the only
+horizontal layer above the macros' M1 to M4 blockage that signals may use.
+The bitmap word registers sit in the channels, and only eight context bits
+per beat travel west to the ingress, through a small flag queue. Each
+128-bit SRAM output is registered within about 20 um of its pins. The
+macros' clock pins are taken off the macro tree and joined to the register
+tree after clock-tree synthesis.
+
+================================ ==================================== ========
+Pins                             Edge                                 Count
+================================ ==================================== ========
+``clk``, ``rst_n``               west, centre                         2
+Logit stream                     west, spread along the edge          145
+Candidate stream                 both inner edges of the notch, close 67
+                                 to the inner corner
+AHB-Lite with ``hclk`` and       south, west of the bitmap row        92
+``hresetn``
+Scan                             south, under the west leg            33
+``VDD``, ``VSS``                 M9 straps over the whole L           2
+================================ ==================================== ========
+
+Signals route on M1 to M7. M8 and M9 carry only power.
+
+Power grid
+----------
+
+The grid has rails on M1 and M2, straps on M5 and M6 over the logic and over
+every macro (whose supply pins are M4 stripes), sparse M7 straps, and M8 and
+M9 straps over the whole L. The block's supply pins are its M9 straps, where
+the accelerator feeds it, and the drop is measured from them.
+
+The first estimate of the workload's power is 90 mW, of which 44 mW is in
+the macros (5 mW for each 256x128 and 4 mW for the 64x256). That is about
+2.3 W/mm² over the L and 129 mA at the typical corner's 0.7 V. The
+limit of 2% per rail is 14 mV, or an effective resistance of about
+0.11 ohm from the M9 pins to the cells for each rail. The strap widths and
+pitches are sized at the floorplan with the flow's own drop analysis, fed
+from the M9 pins, before placement goes on. The platform gives M8 and M9 no
+resistance, so the flow sets them from the extraction rules. The 2% is this
+block's share, so the accelerator's grid above the M9 pins must keep its own
+drop within its share.
+
+Timing budget
+-------------
+
+At SS, 0.63 V and 100 C each register-to-register stage has about 700 ps
+of logic. LVT gives the flip-flops and clock buffers and most logic, and
+SLVT is kept to the paths that need it, at most 32% of cells.
+
+=============================================== ==========
+Step                                            ps
+=============================================== ==========
+Period at 1.125 GHz                             888.9
+Less setup uncertainty                          -27
+Less SDFHx1 clock to output, 90 x 1.05          -94.5
+Less setup time                                 -22
+Left for logic and wire, derated                745.4
+Same without the 5% late derate, 745.4 / 1.05   709.9
+Less clock-tree OCV, about 5% on each side of   -10
+about 100 ps of clock path that launch and
+capture do not share (assumed)
+Logic per stage                                 about 700
+=============================================== ==========
+
+The top-K loop was estimated at about 620 ps at K = 96, within the stage.
+
+The ports meet a flip-flop or a skid register with no logic between, except
+``s_logit_tready`` and ``m_cand_tvalid`` (gated by the synchronized core
+reset) and ``hreadyout`` (formed from the address phase through a few
+gates). The budgets below, in ps, follow from the specification's limits.
+For an output, the clock's insertion delay at the port flip-flop also comes out of
+the budget, so the port flip-flops are placed next to their pins.
+
+========================= ======= ========== =========== ===========================
+Interface                 Period  External   Inside      Arithmetic
+                                  delay
+========================= ======= ========== =========== ===========================
+Logit stream, inputs      888.9   400        440         888.9 - 400 - 27 - 22
+Logit stream, ``tready``  888.9   400        367         888.9 - 400 - 27 - 94.5
+Candidate stream, outputs 888.9   445        322         888.9 - 445 - 27 - 94.5
+Candidate stream,         888.9   400        440         888.9 - 400 - 27 - 22
+``tready``
+AHB-Lite, inputs          2000    1000       951         2000 - 1000 - 27 - 22
+AHB-Lite, outputs         2000    1000       878         2000 - 1000 - 27 - 94.5
+Scan, in ``shift``        10000   4000       about 5,900 10000 - 4000 - 27 - 94.5
+========================= ======= ========== =========== ===========================
+
+All minimum external delays are 0, so the input paths get hold buffers where
+the clock's insertion delay at their flip-flops exceeds the wire delay.
+
+The SRAM models are typical-only, with 218 ps from clock to output at 0.7 V
+and 25 C. They are derated by 10% (240 ps) to stand in for the slow corner,
+which leaves about 600 ps from the macro's output to its read register
+(888.9 - 27 - 240 - 22). Every timing and power figure that rests on these
+models is an estimate.
