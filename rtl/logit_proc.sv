@@ -1,7 +1,7 @@
 // Logit processor top
 
 module logit_proc #(
-    parameter int K = 64,
+    parameter int K = 48,
     parameter int QUEUE_DEPTH = 128
 ) (
     input  logic         clk,

@@ -38,6 +38,23 @@ reason = "scan flip-flops are swapped after the floorplan and stitched after glo
 # Clock-domain crossings
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "each reset enters the other clock's domain through a reset synchronizer"
+reason = "rst_n is asserted asynchronously and enters each clock through a reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_fabric_reset_core.*"]
+modes = ["func"]
+reason = "hresetn is released on hclk and enters the core clock through a reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_crossing.request_line", "u_host_crossing.acknowledge_line"]
+reason = "four-phase request and acknowledge of the host crossing"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_crossing.held_write", "u_host_crossing.held_address", "u_host_crossing.held_wdata", "u_host_crossing.held_rdata"]
+reason = "the payload is held stable from before the request rises until the acknowledge falls"

@@ -1,0 +1,331 @@
+// Context bitmap and ancestor lookup
+
+module context_lookup (
+    input  logic         clk,
+    input  logic         core_reset,
+
+    input  logic         beat_valid,
+    input  logic [127:0] beat_data,
+    input  logic [7:0]   beat_mask,
+    input  logic [5:0]   beat_node,
+    input  logic [13:0]  beat_index,
+    input  logic         beat_first,
+    input  logic         beat_last,
+
+    input  logic [255:0] descriptor_counts,
+    input  logic [15:0]  committed_factor_plain,
+    input  logic [15:0]  committed_factor_pen_pos,
+    input  logic [15:0]  committed_factor_pen_neg,
+    input  logic [16:0]  committed_p,
+    output logic         commit_taken,
+
+    input  logic         host_mem_request,
+    input  logic         host_mem_write,
+    input  logic         host_mem_bitmap,
+    input  logic [11:0]  host_mem_address,
+    input  logic [31:0]  host_mem_wdata,
+    output logic         host_mem_ack,
+    output logic [31:0]  host_mem_rdata,
+
+    output logic         lane_valid,
+    output logic [127:0] lane_data,
+    output logic [7:0]   lane_mask,
+    output logic [7:0]   lane_penalized,
+    output logic [5:0]   lane_node,
+    output logic [13:0]  lane_index,
+    output logic         lane_first,
+    output logic         lane_last,
+    output logic [15:0]  node_factor_plain,
+    output logic [15:0]  node_factor_pen_pos,
+    output logic [15:0]  node_factor_pen_neg,
+    output logic [16:0]  node_p
+);
+
+    localparam int LATENCY = 4;
+
+    // Beat fields carried through the pipeline
+    typedef struct packed {
+        logic [127:0] data;
+        logic [7:0]   mask;
+        logic [5:0]   node;
+        logic [13:0]  index;
+        logic         first;
+        logic         last;
+        logic [3:0]   count;
+        logic         bitmap_read;
+    } beat_t;
+
+    logic  stage_valid [1:LATENCY-1];
+    beat_t stage_beat [1:LATENCY-1];
+
+    // Stage 1: register the beat with its ancestor count and read requests.
+    // The bitmap word is read at every 16th beat and at the node's first beat.
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            for (int stage = 1; stage < LATENCY; stage++) begin
+                stage_valid[stage] <= 1'b0;
+            end
+        end else begin
+            stage_valid[1] <= beat_valid;
+            for (int stage = 2; stage < LATENCY; stage++) begin
+                stage_valid[stage] <= stage_valid[stage-1];
+            end
+        end
+        stage_beat[1].data <= beat_data;
+        stage_beat[1].mask <= beat_mask;
+        stage_beat[1].node <= beat_node;
+        stage_beat[1].index <= beat_index;
+        stage_beat[1].first <= beat_first;
+        stage_beat[1].last <= beat_last;
+        stage_beat[1].count <= descriptor_counts[4*beat_node +: 4];
+        stage_beat[1].bitmap_read <= beat_valid && (beat_index[3:0] == 4'd0 || beat_first);
+        for (int stage = 2; stage < LATENCY; stage++) begin
+            stage_beat[stage] <= stage_beat[stage-1];
+        end
+    end
+
+    logic [1:0] datapath_macro;
+    logic [7:0] datapath_row;
+    logic       datapath_bitmap_read;
+    logic       datapath_ancestor_read;
+
+    assign datapath_macro = stage_beat[1].index[13:12];
+    assign datapath_row = stage_beat[1].index[11:4];
+    assign datapath_bitmap_read = stage_valid[1] && stage_beat[1].bitmap_read;
+    assign datapath_ancestor_read = stage_valid[1] && stage_beat[1].first;
+
+    // Host access: read the row, merge the word, write the row back
+    typedef enum logic [2:0] {
+        HOST_IDLE,
+        HOST_READ,
+        HOST_WAIT,
+        HOST_MERGE,
+        HOST_WRITE
+    } host_state_t;
+
+    host_state_t  host_state;
+    logic [255:0] host_row;
+    logic         host_write;
+    logic         host_bitmap;
+    logic [11:0]  host_address;
+    logic [31:0]  host_wdata;
+    logic [1:0]   host_macro;
+    logic [7:0]   host_bitmap_row;
+    logic [5:0]   host_ancestor_row;
+    logic         host_macro_busy;
+    logic         host_go;
+
+    // Take the request into local registers, since the requester sits far away
+    always_ff @(posedge clk) begin
+        if (host_state == HOST_IDLE) begin
+            host_write <= host_mem_write;
+            host_bitmap <= host_mem_bitmap;
+            host_address <= host_mem_address;
+            host_wdata <= host_mem_wdata;
+        end
+    end
+
+    assign host_macro = host_address[11:10];
+    assign host_bitmap_row = host_address[9:2];
+    assign host_ancestor_row = host_address[8:3];
+    assign host_macro_busy = host_bitmap ? (datapath_bitmap_read && datapath_macro == host_macro)
+                                         : datapath_ancestor_read;
+    assign host_go = (host_state == HOST_READ || host_state == HOST_WRITE) && !host_macro_busy;
+
+    // Bitmap macros, each with its output register
+    logic [127:0] bitmap_rdata [4];
+    logic [127:0] bitmap_word [4];
+    logic [3:0]   bitmap_was_read;
+
+    for (genvar macro = 0; macro < 4; macro++) begin : g_bitmap
+        logic datapath_here;
+        logic host_here;
+
+        assign datapath_here = datapath_bitmap_read && (datapath_macro == 2'(macro));
+        assign host_here = host_go && host_bitmap && (host_macro == 2'(macro));
+
+        sram_256x128 u_bitmap_macro (
+            .clk    (clk),
+            .enable (datapath_here || host_here),
+            .write  (host_here && host_state == HOST_WRITE),
+            .address(datapath_here ? datapath_row : host_bitmap_row),
+            .wdata  (host_row[127:0]),
+            .rdata  (bitmap_rdata[macro])
+        );
+
+        always_ff @(posedge clk) begin
+            if (core_reset) begin
+                bitmap_was_read[macro] <= 1'b0;
+            end else begin
+                bitmap_was_read[macro] <= (datapath_here || host_here) && !(host_here && host_state == HOST_WRITE);
+            end
+            if (bitmap_was_read[macro]) begin
+                bitmap_word[macro] <= bitmap_rdata[macro];
+            end
+        end
+    end
+
+    // Ancestor macro. Its rows go to the datapath or to the host, each into its own register.
+    logic [255:0] ancestor_rdata;
+    logic [254:0] ancestor_row;
+    logic         host_ancestor_here;
+    logic         ancestor_datapath_read;
+    logic         ancestor_host_read;
+
+    assign host_ancestor_here = host_go && !host_bitmap;
+
+    sram_64x256 u_ancestor_macro (
+        .clk    (clk),
+        .enable (datapath_ancestor_read || host_ancestor_here),
+        .write  (host_ancestor_here && host_state == HOST_WRITE),
+        .address(datapath_ancestor_read ? stage_beat[1].node : host_ancestor_row),
+        .wdata  (host_row),
+        .rdata  (ancestor_rdata)
+    );
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            ancestor_datapath_read <= 1'b0;
+            ancestor_host_read <= 1'b0;
+        end else begin
+            ancestor_datapath_read <= datapath_ancestor_read;
+            ancestor_host_read <= host_ancestor_here && host_state == HOST_READ;
+        end
+        if (ancestor_datapath_read) begin
+            ancestor_row <= ancestor_rdata[254:0];
+        end
+    end
+
+    // Host sequence. A request is taken only while no acknowledge is out, since
+    // the requester drops it in the cycle after the acknowledge.
+    logic [255:0] host_source;
+    logic [31:0]  host_segment;
+    logic [255:0] host_merged;
+
+    // Clear bit 255 of the ancestor row, which holds no ancestor and reads as 0
+    assign host_source = host_bitmap ? {128'd0, bitmap_word[host_macro]} : {1'b0, host_row[254:0]};
+    assign host_segment = host_bitmap ? host_source[32*host_address[1:0] +: 32] : host_source[32*host_address[2:0] +: 32];
+
+    always_comb begin
+        host_merged = host_source;
+        if (host_bitmap) begin
+            host_merged[32*host_address[1:0] +: 32] = host_wdata;
+        end else begin
+            host_merged[32*host_address[2:0] +: 32] = host_wdata;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            host_state <= HOST_IDLE;
+            host_mem_ack <= 1'b0;
+        end else begin
+            host_mem_ack <= 1'b0;
+            case (host_state)
+                HOST_IDLE: begin
+                    if (host_mem_request && !host_mem_ack) begin
+                        host_state <= HOST_READ;
+                    end
+                end
+                HOST_READ: begin
+                    if (host_go) begin
+                        host_state <= HOST_WAIT;
+                    end
+                end
+                HOST_WAIT: begin
+                    host_state <= HOST_MERGE;
+                end
+                HOST_MERGE: begin
+                    if (host_write) begin
+                        host_state <= HOST_WRITE;
+                    end else begin
+                        host_state <= HOST_IDLE;
+                        host_mem_ack <= 1'b1;
+                    end
+                end
+                default: begin
+                    if (host_go) begin
+                        host_state <= HOST_IDLE;
+                        host_mem_ack <= 1'b1;
+                    end
+                end
+            endcase
+        end
+        if (ancestor_host_read) begin
+            host_row <= ancestor_rdata;
+        end else if (host_state == HOST_MERGE) begin
+            host_row <= host_merged;
+        end
+        if (host_state == HOST_MERGE) begin
+            host_mem_rdata <= host_segment;
+        end
+    end
+
+    // Stage 3: bitmap bits of the eight tokens, from the word just read or the one kept
+    beat_t        lookup_beat;
+    logic [127:0] kept_word;
+    logic [127:0] context_word;
+    logic [7:0]   context_bits;
+
+    assign lookup_beat = stage_beat[LATENCY-1];
+    assign context_word = lookup_beat.bitmap_read ? bitmap_word[lookup_beat.index[13:12]] : kept_word;
+
+    for (genvar lane = 0; lane < 8; lane++) begin : g_context
+        assign context_bits[lane] = context_word[8*lookup_beat.index[3:0] + lane];
+    end
+
+    always_ff @(posedge clk) begin
+        if (stage_valid[LATENCY-1] && lookup_beat.bitmap_read) begin
+            kept_word <= context_word;
+        end
+    end
+
+    // Compare the tokens with the node's first count ancestors
+    logic [14:0] ancestor_match;
+    logic [2:0]  ancestor_lane [15];
+    logic [7:0]  ancestor_hits;
+
+    for (genvar ancestor = 0; ancestor < 15; ancestor++) begin : g_ancestor
+        assign ancestor_match[ancestor] = (ancestor_row[17*ancestor+3 +: 14] == lookup_beat.index)
+                                          && (4'(ancestor) < lookup_beat.count);
+        assign ancestor_lane[ancestor] = ancestor_row[17*ancestor +: 3];
+    end
+
+    always_comb begin
+        ancestor_hits = 8'd0;
+        for (int ancestor = 0; ancestor < 15; ancestor++) begin
+            for (int lane = 0; lane < 8; lane++) begin
+                if (ancestor_match[ancestor] && ancestor_lane[ancestor] == 3'(lane)) begin
+                    ancestor_hits[lane] = 1'b1;
+                end
+            end
+        end
+    end
+
+    // Stage 4: lane outputs, and the node's factors and p taken at its first beat.
+    // commit_taken is high in the cycle before that edge, so that a commit
+    // written at the same edge is seen as not taken.
+    assign commit_taken = stage_valid[LATENCY-1] && lookup_beat.first;
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            lane_valid <= 1'b0;
+        end else begin
+            lane_valid <= stage_valid[LATENCY-1];
+        end
+        lane_data <= lookup_beat.data;
+        lane_mask <= lookup_beat.mask;
+        lane_penalized <= context_bits | ancestor_hits;
+        lane_node <= lookup_beat.node;
+        lane_index <= lookup_beat.index;
+        lane_first <= lookup_beat.first;
+        lane_last <= lookup_beat.last;
+        if (stage_valid[LATENCY-1] && lookup_beat.first) begin
+            node_factor_plain <= committed_factor_plain;
+            node_factor_pen_pos <= committed_factor_pen_pos;
+            node_factor_pen_neg <= committed_factor_pen_neg;
+            node_p <= committed_p;
+        end
+    end
+
+endmodule

@@ -1,0 +1,200 @@
+// Logit scaling lane
+
+module scale_lane #(
+    parameter int TAG_BITS = 1
+) (
+    input  logic                clk,
+    input  logic                in_valid,
+    input  logic [TAG_BITS-1:0] in_tag,
+    input  logic [15:0]         logit,
+    input  logic                masked,
+    input  logic                penalized,
+    input  logic [15:0]         factor_plain,
+    input  logic [15:0]         factor_pen_pos,
+    input  logic [15:0]         factor_pen_neg,
+    output logic                out_valid,
+    output logic [TAG_BITS-1:0] out_tag,
+    output logic [15:0]         scaled,
+    output logic [15:0]         key
+);
+
+    function automatic logic [15:0] majority(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c);
+        return (a & b) | (a & c) | (b & c);
+    endfunction
+
+    // Stage 1: select the factor by penalty and by the logit's sign
+    logic [15:0] factor;
+
+    always_comb begin
+        if (!penalized) begin
+            factor = factor_plain;
+        end else if (logit[15]) begin
+            factor = factor_pen_neg;
+        end else begin
+            factor = factor_pen_pos;
+        end
+    end
+
+    // Decode both operands, subnormals as zero
+    logic       logit_zero;
+    logic       logit_infinite;
+    logic       logit_nan;
+    logic [7:0] logit_significand;
+    logic       factor_zero;
+    logic       factor_infinite;
+    logic       factor_nan;
+    logic [7:0] factor_significand;
+
+    assign logit_zero = (logit[14:7] == 8'd0);
+    assign logit_infinite = (logit[14:7] == 8'hFF) && (logit[6:0] == 7'd0);
+    assign logit_nan = (logit[14:7] == 8'hFF) && (logit[6:0] != 7'd0);
+    assign logit_significand = {!logit_zero, logit[6:0]};
+    assign factor_zero = (factor[14:7] == 8'd0);
+    assign factor_infinite = (factor[14:7] == 8'hFF) && (factor[6:0] == 7'd0);
+    assign factor_nan = (factor[14:7] == 8'hFF) && (factor[6:0] != 7'd0);
+    assign factor_significand = {!factor_zero, factor[6:0]};
+
+    // Classify the result before the product is known
+    logic result_masked;
+    logic result_saturated;
+    logic result_zero;
+
+    assign result_masked = masked || logit_nan || factor_nan || (logit_zero && factor_infinite)
+                           || (logit_infinite && factor_zero);
+    assign result_saturated = logit_infinite || factor_infinite;
+    assign result_zero = logit_zero || factor_zero;
+
+    // Sum of the biased exponents
+    logic [8:0] exponent_sum;
+
+    assign exponent_sum = {1'b0, logit[14:7]} + {1'b0, factor[14:7]};
+
+    // Multiply the significands in radix 4, taking 3x the logit's from an adder
+    // that runs beside the factor select
+    logic [9:0]  logit_triple;
+    logic [15:0] partial [4];
+
+    assign logit_triple = {2'd0, logit_significand} + {1'b0, logit_significand, 1'b0};
+
+    for (genvar digit = 0; digit < 4; digit++) begin : g_partial
+        logic [9:0] multiple;
+
+        always_comb begin
+            case (factor_significand[2*digit +: 2])
+                2'd0: multiple = 10'd0;
+                2'd1: multiple = {2'd0, logit_significand};
+                2'd2: multiple = {1'b0, logit_significand, 1'b0};
+                default: multiple = logit_triple;
+            endcase
+        end
+
+        assign partial[digit] = 16'(multiple) << (2 * digit);
+    end
+
+    // Reduce the rows to two and add their low halves
+    logic [15:0] level1_sum;
+    logic [15:0] level1_carry;
+    logic [15:0] product_sum;
+    logic [15:0] product_carry;
+    logic [8:0]  product_low;
+
+    assign level1_sum = partial[0] ^ partial[1] ^ partial[2];
+    assign level1_carry = majority(partial[0], partial[1], partial[2]) << 1;
+    assign product_sum = level1_sum ^ level1_carry ^ partial[3];
+    assign product_carry = majority(level1_sum, level1_carry, partial[3]) << 1;
+    assign product_low = {1'b0, product_sum[7:0]} + {1'b0, product_carry[7:0]};
+
+    logic                stage1_valid;
+    logic [TAG_BITS-1:0] stage1_tag;
+    logic                stage1_sign;
+    logic                stage1_masked;
+    logic                stage1_saturated;
+    logic                stage1_zero;
+    logic [8:0]          stage1_exponent_sum;
+    logic [7:0]          stage1_product_sum;
+    logic [7:0]          stage1_product_carry;
+    logic [8:0]          stage1_product_low;
+
+    always_ff @(posedge clk) begin
+        stage1_valid <= in_valid;
+        stage1_tag <= in_tag;
+        stage1_sign <= logit[15] ^ factor[15];
+        stage1_masked <= result_masked;
+        stage1_saturated <= result_saturated;
+        stage1_zero <= result_zero;
+        stage1_exponent_sum <= exponent_sum;
+        stage1_product_sum <= product_sum[15:8];
+        stage1_product_carry <= product_carry[15:8];
+        stage1_product_low <= product_low;
+    end
+
+    // Stage 2: biased exponent for a significand in [1, 2) and its two successors,
+    // with their range flags, ready before the rounding picks one
+    logic [7:0] exponent_field [3];
+    logic [2:0] exponent_high;
+    logic [2:0] exponent_low;
+
+    for (genvar step = 0; step < 3; step++) begin : g_exponent
+        assign exponent_field[step] = stage1_exponent_sum[7:0] + 8'(129 + step);
+        assign exponent_high[step] = (stage1_exponent_sum >= 9'(382 - step));
+        assign exponent_low[step] = (stage1_exponent_sum <= 9'(127 - step));
+    end
+
+    // Finish the product and normalize it to eight bits plus guard and sticky
+    logic [15:0] product;
+    logic [8:0]  upper_sum;
+    logic        product_high;
+    logic [7:0]  significand;
+    logic        guard;
+    logic        sticky;
+    logic        round_up;
+    logic [8:0]  rounded;
+    logic [1:0]  exponent_step;
+
+    // Add the upper rows and the carry of the lower half in one adder
+    assign product[7:0] = stage1_product_low[7:0];
+    assign upper_sum = {stage1_product_sum, 1'b1} + {stage1_product_carry, stage1_product_low[8]};
+    assign product[15:8] = upper_sum[8:1];
+    assign product_high = product[15];
+    assign significand = product_high ? product[15:8] : product[14:7];
+    assign guard = product_high ? product[7] : product[6];
+    assign sticky = product_high ? (product[6:0] != 7'd0) : (product[5:0] != 6'd0);
+
+    // Round to nearest, ties to even
+    assign round_up = guard && (sticky || significand[0]);
+    assign rounded = {1'b0, significand} + {8'd0, round_up};
+    assign exponent_step = {1'b0, product_high} + {1'b0, rounded[8]};
+
+    // Apply the special cases and the range of the format
+    logic [15:0] result;
+    logic        result_negative;
+
+    always_comb begin
+        result_negative = stage1_sign;
+        if (stage1_masked) begin
+            result = 16'hFF80;
+        end else if (stage1_saturated || exponent_high[exponent_step]) begin
+            result = {stage1_sign, 15'h7F7F};
+        end else if (stage1_zero || exponent_low[exponent_step]) begin
+            result = {stage1_sign, 15'd0};
+            result_negative = 1'b0;
+        end else begin
+            result = {stage1_sign, exponent_field[exponent_step], rounded[8] ? 7'd0 : rounded[6:0]};
+        end
+    end
+
+    // Map to the ordered key, minus zero as plus zero
+    always_ff @(posedge clk) begin
+        out_valid <= stage1_valid;
+        out_tag <= stage1_tag;
+        scaled <= result;
+        if (stage1_masked) begin
+            key <= 16'h0000;
+        end else if (result_negative) begin
+            key <= ~result;
+        end else begin
+            key <= result | 16'h8000;
+        end
+    end
+
+endmodule

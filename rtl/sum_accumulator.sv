@@ -1,0 +1,140 @@
+// Exp2 sum accumulator
+
+module sum_accumulator #(
+    parameter int TAG_BITS = 56,
+    parameter int COUNT_BITS = 7
+) (
+    input  logic                  clk,
+    input  logic                  core_reset,
+
+    input  logic                  term_valid,
+    input  logic [8*31-1:0]       terms,
+    input  logic [TAG_BITS-1:0]   term_tag,
+
+    output logic                  result_valid,
+    input  logic                  result_pop,
+    output logic [47:0]           result_sum,
+    output logic [15:0]           result_reference,
+    output logic                  result_has_reference,
+    output logic [5:0]            result_node,
+    output logic [16:0]           result_p,
+    output logic [COUNT_BITS-1:0] result_unmasked
+);
+
+    localparam int RESULT_BITS = 48 + 16 + 1 + 6 + 17 + COUNT_BITS;
+
+    // Unpack the chunk tag
+    logic [15:0]           tag_reference;
+    logic                  tag_has_reference;
+    logic [5:0]            tag_shift;
+    logic                  tag_chunk_first;
+    logic                  tag_chunk_last;
+    logic                  tag_node_end;
+    logic [5:0]            tag_node;
+    logic [16:0]           tag_p;
+    logic [COUNT_BITS-1:0] tag_unmasked;
+
+    assign {tag_reference, tag_has_reference, tag_shift, tag_chunk_first, tag_chunk_last, tag_node_end,
+            tag_node, tag_p, tag_unmasked} = term_tag;
+
+    function automatic logic [33:0] majority(input logic [33:0] a, input logic [33:0] b, input logic [33:0] c);
+        return (a & b) | (a & c) | (b & c);
+    endfunction
+
+    // Stage 1: reduce the eight terms to two rows
+    logic [33:0] term_row [8];
+    logic [33:0] level1_sum [2];
+    logic [33:0] level1_carry [2];
+    logic [33:0] level2_sum [2];
+    logic [33:0] level2_carry [2];
+    logic [33:0] level3_sum;
+    logic [33:0] level3_carry;
+    logic [33:0] word_row [2];
+
+    for (genvar lane = 0; lane < 8; lane++) begin : g_term
+        assign term_row[lane] = 34'(terms[31*lane +: 31]);
+    end
+
+    for (genvar group = 0; group < 2; group++) begin : g_level1
+        assign level1_sum[group] = term_row[3*group] ^ term_row[3*group+1] ^ term_row[3*group+2];
+        assign level1_carry[group] = majority(term_row[3*group], term_row[3*group+1], term_row[3*group+2]) << 1;
+    end
+
+    assign level2_sum[0] = level1_sum[0] ^ level1_carry[0] ^ level1_sum[1];
+    assign level2_carry[0] = majority(level1_sum[0], level1_carry[0], level1_sum[1]) << 1;
+    assign level2_sum[1] = level1_carry[1] ^ term_row[6] ^ term_row[7];
+    assign level2_carry[1] = majority(level1_carry[1], term_row[6], term_row[7]) << 1;
+    assign level3_sum = level2_sum[0] ^ level2_carry[0] ^ level2_sum[1];
+    assign level3_carry = majority(level2_sum[0], level2_carry[0], level2_sum[1]) << 1;
+    assign word_row[0] = level3_sum ^ level3_carry ^ level2_carry[1];
+    assign word_row[1] = majority(level3_sum, level3_carry, level2_carry[1]) << 1;
+
+    logic                  word_valid;
+    logic [33:0]           word_sum [2];
+    logic [5:0]            word_shift;
+    logic                  word_chunk_first;
+    logic                  word_push;
+    logic [RESULT_BITS-48-1:0] word_fields;
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            word_valid <= 1'b0;
+        end else begin
+            word_valid <= term_valid;
+        end
+        word_sum <= word_row;
+        word_shift <= tag_shift;
+        word_chunk_first <= tag_chunk_first;
+        word_push <= tag_chunk_last && tag_node_end;
+        word_fields <= {tag_reference, tag_has_reference, tag_node, tag_p, tag_unmasked};
+    end
+
+    // Stage 2: shift the sum on a chunk's first word, add both rows, and clear
+    // the sum after a node's last word
+    logic [47:0] sum;
+    logic [47:0] sum_base;
+    logic [47:0] merged_sum;
+    logic [47:0] merged_carry;
+    logic [47:0] sum_next;
+
+    assign sum_base = word_chunk_first ? (sum >> word_shift) : sum;
+    assign merged_sum = sum_base ^ 48'(word_sum[0]) ^ 48'(word_sum[1]);
+    assign merged_carry = ((sum_base & 48'(word_sum[0])) | (sum_base & 48'(word_sum[1]))
+                           | (48'(word_sum[0]) & 48'(word_sum[1]))) << 1;
+    assign sum_next = merged_sum + merged_carry;
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            sum <= 48'd0;
+        end else if (word_valid) begin
+            sum <= word_push ? 48'd0 : sum_next;
+        end
+    end
+
+    // Two-entry result queue, head in entry 0
+    logic [RESULT_BITS-1:0] entry [2];
+    logic [1:0]             count;
+    logic                   push;
+    logic                   pop;
+
+    assign push = word_valid && word_push;
+    assign pop = result_pop && (count != 2'd0);
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            count <= 2'd0;
+        end else begin
+            count <= count + {1'b0, push} - {1'b0, pop};
+        end
+        if (pop) begin
+            entry[0] <= entry[1];
+        end
+        if (push) begin
+            entry[(count == 2'd2 || (count == 2'd1 && !pop)) ? 1 : 0] <= {sum_next, word_fields};
+        end
+    end
+
+    assign result_valid = (count != 2'd0);
+    assign {result_sum, result_reference, result_has_reference, result_node, result_p, result_unmasked} = entry[0];
+
+endmodule
