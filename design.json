@@ -86,8 +86,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "flow/constraints/func.sdc",
-      "flow/constraints/shift.sdc"
+      "flow/constraints/func.sdc"
     ]
   },
   "goal": null,

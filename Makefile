@@ -1,0 +1,192 @@
+# Logit processor build
+
+TOP := logit_proc
+BUILD := build/$(TOP)
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+THREADS := 8
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.PHONY: all synth synth-check floorplan scan pdn global_place scan_stitch place check-vt early check-floorplan \
+	bench ci clean FORCE
+
+all: place
+
+# Stage inputs
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each stage has a stamp holding the hashes of its inputs, its own settings
+# and its tool's version, and the stamp is rewritten only when that changes.
+STAGES := synth floorplan scan_swap pdn global_place scan_stitch place
+STAGE_SCRIPTS := $(addprefix flow/scripts/,$(addsuffix .tcl,$(STAGES)) synth_timing.tcl)
+SHARED_SCRIPTS := $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/scripts/*.tcl))
+PHYSICAL_INPUTS := flow/platform.tcl flow/constraints/func.sdc flow/constraints/shift.sdc $(SHARED_SCRIPTS)
+
+DESIGN_FILES = $(shell python3 -c 'import glob, json; design = json.load(open("design.json")); \
+	print(" ".join(design["files"] + sorted(f for folder in design["inc"] for f in glob.glob(folder + "/*.svh"))))')
+
+# Print a stage's own settings and the unprefixed ones
+define SETTINGS_DIGEST
+set before [info vars]
+source flow/settings.tcl
+foreach name [lsort [info vars]] {
+    if {$$name in $$before || $$name eq "before"} continue
+    set owner ""
+    foreach prefix {$(STAGES)} {
+        if {[string match $${prefix}_* $$name] && [string length $$prefix] > [string length $$owner]} {
+            set owner $$prefix
+        }
+    }
+    if {$$owner ne "" && $$owner ne $$stage} continue
+    if {[array exists $$name]} {
+        puts "$$name=[lsort -stride 2 [array get $$name]]"
+    } else {
+        puts "$$name=[set $$name]"
+    }
+}
+endef
+export SETTINGS_DIGEST
+
+# $(call stamp,stage,files,version command)
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); printf '%s\n' 'set stage $(1)' "$$SETTINGS_DIGEST" | tclsh; $(3); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "make: $(1) inputs changed"; fi
+endef
+
+# $(call openroad_stage,script,input checkpoint)
+define openroad_stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "make: $(1), $(notdir $(2)) to $(notdir $@)"
+	FLOW_IN=$(2) FLOW_OUT=$@ FLOW_REPORTS=$(REPORTS) FLOW_THREADS=$(THREADS) \
+		openroad -exit -no_init -threads $(THREADS) flow/scripts/$(1).tcl 2>&1 | tee $(LOGS)/$(basename $(notdir $@)).log
+	@test -s $@
+endef
+
+YOSYS_VERSION := yosys -V
+OPENROAD_VERSION := openroad -version
+
+# Synthesis
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,synth,design.json $(DESIGN_FILES) flow/scripts/synth.tcl flow/platform.tcl,$(YOSYS_VERSION))
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "make: synth, design.json to $(notdir $@)"
+	FLOW_IN=design.json FLOW_OUT=$@ FLOW_REPORTS=$(REPORTS) FLOW_THREADS=$(THREADS) \
+		yosys -q -l $(LOGS)/1_synth.log -c flow/scripts/synth.tcl
+	tclsh scripts/check_vt.tcl $@ | tee $(REPORTS)/synth_vt.txt
+
+synth: $(BUILD)/1_synth.v
+
+# Check both modes' constraints on the netlist
+$(STAMPS)/synth_check.sha: $(BUILD)/1_synth.v FORCE
+	$(call stamp,synth_check,$(BUILD)/1_synth.v flow/scripts/synth_timing.tcl flow/platform.tcl \
+		flow/constraints/func.sdc flow/constraints/shift.sdc,sta -version)
+
+$(REPORTS)/synth_check.ok: $(STAMPS)/synth_check.sha
+	@echo "make: synth-check"
+	FLOW_IN=$(BUILD)/1_synth.v FLOW_REPORTS=$(REPORTS) FLOW_MODE=func \
+		sta -no_init -exit flow/scripts/synth_timing.tcl > $(LOGS)/1_synth_timing_func.log
+	FLOW_IN=$(BUILD)/1_synth.v FLOW_REPORTS=$(REPORTS) FLOW_MODE=shift \
+		sta -no_init -exit flow/scripts/synth_timing.tcl > $(LOGS)/1_synth_timing_shift.log
+	@grep -h '^synth_timing:' $(LOGS)/1_synth_timing_func.log $(LOGS)/1_synth_timing_shift.log
+	@touch $@
+
+synth-check: $(REPORTS)/synth_check.ok
+
+# Physical stages
+$(STAMPS)/floorplan.sha: $(BUILD)/1_synth.v FORCE
+	$(call stamp,floorplan,$(BUILD)/1_synth.v flow/scripts/floorplan.tcl $(PHYSICAL_INPUTS),$(OPENROAD_VERSION))
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call openroad_stage,floorplan,$(BUILD)/1_synth.v)
+
+$(STAMPS)/scan_swap.sha: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,scan_swap,$(BUILD)/2_floorplan.odb flow/scripts/scan_swap.tcl $(PHYSICAL_INPUTS),$(OPENROAD_VERSION))
+
+$(BUILD)/3_scan.odb: $(STAMPS)/scan_swap.sha
+	$(call openroad_stage,scan_swap,$(BUILD)/2_floorplan.odb)
+
+$(STAMPS)/pdn.sha: $(BUILD)/3_scan.odb FORCE
+	$(call stamp,pdn,$(BUILD)/3_scan.odb flow/scripts/pdn.tcl $(PHYSICAL_INPUTS),$(OPENROAD_VERSION))
+
+$(BUILD)/4_pdn.odb: $(STAMPS)/pdn.sha
+	$(call openroad_stage,pdn,$(BUILD)/3_scan.odb)
+
+$(STAMPS)/global_place.sha: $(BUILD)/4_pdn.odb FORCE
+	$(call stamp,global_place,$(BUILD)/4_pdn.odb flow/scripts/global_place.tcl $(PHYSICAL_INPUTS),$(OPENROAD_VERSION))
+
+$(BUILD)/5_global_place.odb: $(STAMPS)/global_place.sha
+	$(call openroad_stage,global_place,$(BUILD)/4_pdn.odb)
+
+$(STAMPS)/scan_stitch.sha: $(BUILD)/5_global_place.odb FORCE
+	$(call stamp,scan_stitch,$(BUILD)/5_global_place.odb flow/scripts/scan_stitch.tcl $(PHYSICAL_INPUTS),$(OPENROAD_VERSION))
+
+$(BUILD)/6_scan_stitch.odb: $(STAMPS)/scan_stitch.sha
+	$(call openroad_stage,scan_stitch,$(BUILD)/5_global_place.odb)
+
+$(STAMPS)/place.sha: $(BUILD)/6_scan_stitch.odb FORCE
+	$(call stamp,place,$(BUILD)/6_scan_stitch.odb flow/scripts/place.tcl $(PHYSICAL_INPUTS),$(OPENROAD_VERSION))
+
+$(BUILD)/7_place.odb: $(STAMPS)/place.sha
+	$(call openroad_stage,place,$(BUILD)/6_scan_stitch.odb)
+
+floorplan: $(BUILD)/2_floorplan.odb
+scan: $(BUILD)/3_scan.odb
+pdn: $(BUILD)/4_pdn.odb
+global_place: $(BUILD)/5_global_place.odb
+scan_stitch: $(BUILD)/6_scan_stitch.odb
+place: $(BUILD)/7_place.odb
+
+# Project checks on a placed database
+# The floorplan check needs stitched chains, and sign-off's early run takes
+# the globally placed database.
+CHECK_DB ?= $(BUILD)/6_scan_stitch.odb
+EARLY_DB ?= $(BUILD)/5_global_place.odb
+
+check-vt: $(CHECK_DB)
+	FLOW_IN=$(CHECK_DB) openroad -exit -no_init scripts/check_vt.tcl 2>&1 | tee $(LOGS)/check_vt.log
+
+check-floorplan: $(CHECK_DB)
+	FLOW_IN=$(CHECK_DB) FLOW_REPORTS=$(REPORTS) \
+		openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+early: $(EARLY_DB)
+	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(EARLY_DB)
+
+# Sign-off's bench on the RTL
+bench:
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench --out build/signoff_bench
+
+# Continuous integration
+# Each step runs on its own, so that one failure still lets the independent
+# steps report. Once a flow step fails, the later flow steps are counted as
+# failed without running, because they would only rebuild the failed stage.
+CI_STEPS := bench synth synth-check floorplan scan pdn global_place early scan_stitch check-floorplan check-vt
+CI_INDEPENDENT := bench
+
+ci:
+	@passed=0; failed=0; broken=""; \
+	for step in $(CI_STEPS); do \
+		if [ -n "$$broken" ] && [[ " $(CI_INDEPENDENT) " != *" $$step "* ]]; then \
+			echo "ci: $$step FAILED, not run after $$broken"; failed=$$((failed + 1)); continue; \
+		fi; \
+		echo "ci: $$step"; \
+		start=$$SECONDS; \
+		if $(MAKE) --no-print-directory $$step; then \
+			echo "ci: $$step passed in $$((SECONDS - start)) s"; passed=$$((passed + 1)); \
+		else \
+			echo "ci: $$step FAILED in $$((SECONDS - start)) s"; failed=$$((failed + 1)); \
+			if [[ " $(CI_INDEPENDENT) " != *" $$step "* ]]; then broken=$$step; fi; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(BUILD) build/signoff_bench build/signoff/$(TOP).early
+
+FORCE:

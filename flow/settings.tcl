@@ -1,0 +1,108 @@
+# Flow settings by stage
+#
+# Each stage's variables start with its name (synth_, floorplan_, scan_,
+# pdn_, global_place_, scan_stitch_, place_). The Makefile reruns a stage
+# when its own variables or the unprefixed ones change, so keep a setting
+# that only one stage reads under that stage's prefix.
+
+# Design
+set flow_top logit_proc
+
+# Synthesis
+set synth_clock_period_ps 888.9
+
+# Map to LVT only. Repair in the physical stages swaps cells on critical
+# paths to SLVT, which keeps SLVT to the paths that need it.
+set synth_vt LVT
+set synth_tie_high {TIEHIx1_ASAP7_75t_L H}
+set synth_tie_low {TIELOx1_ASAP7_75t_L L}
+set synth_buffer {BUFx2_ASAP7_75t_L A Y}
+
+# Keep out the small-drive cells, which crowd the pins, and every flip-flop
+# without a scan twin. DFFHQx4 has Q where SDFH has only QN, and the
+# negative-edge and latch cells have no place in this design.
+set synth_dont_use {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    SDF* ICG*
+    DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ* DHL* DLL*
+}
+
+# Leave the adders to ABC instead of mapping full and half adders, which
+# is faster at this clock on ASAP7. Two rounds of delay mapping with sizing
+# gave 24 ps more slack than one, and the LUT-based mapper 150 ps less.
+set synth_abc_script {
+    +strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c;
+    strash;dch;map -B 0.9;topo;buffer -c;upsize -c;dnsize -c;stime -p
+}
+set synth_abc_driver BUFx2_ASAP7_75t_L
+set synth_abc_load_ff 3.9
+
+# Physical stages
+set signal_layers M2-M7
+set clock_layers M4-M7
+set layer_adjustment 0.25
+set macro_halo 2.16
+
+# Keep the small-drive cells out of repair, and SLVT out of buffering and
+# resizing for slew and load, so that only setup repair brings SLVT in.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+set slvt_cells *_ASAP7_75t_SL
+
+# Static drop, checked on the placed cells
+set drop_voltage 0.7
+set drop_limit_pct 2.0
+set drop_macro_power_w {fakeram_256x128 5.0e-3 fakeram7_64x256 4.0e-3}
+set drop_total_power_w 0.090
+
+# Scan
+set scan_chains 16
+set scan_fabric_chain 15
+set scan_cell SDFHx1_ASAP7_75t_L
+
+# Floorplan
+# The outline is the bounding box less its northeast quarter. Its size
+# follows from the netlist's cell and macro area at the target utilization.
+set floorplan_utilization 0.53
+set floorplan_aspect_ratio 1.3
+set floorplan_notch_fraction 0.5
+
+# Snap core edges and macros to 2.16 um, which is 8 rows, 40 sites and 45
+# M4 tracks, so that every macro sits on a row and its M4 pins on tracks.
+set floorplan_grid 2.16
+set floorplan_core_margin 2.16
+
+set floorplan_min_row_strip 14.0
+set floorplan_bitmap_channel 20.0
+set floorplan_tap_distance 25
+
+set floorplan_pin_pitch 0.48
+set floorplan_horizontal_pin_layer M4
+set floorplan_vertical_pin_layer M5
+
+# Power grid
+# Straps as {width spacing pitch offset} in um. M5 and M7 run north-south,
+# M6 and M8 east-west, and M9 north-south as the block's supply pins.
+set pdn_straps {
+    M5 {0.12 0.072 5.4 0.3}
+    M6 {0.288 0.096 5.4 0.513}
+    M7 {0.544 0.128 21.6 2.0}
+    M8 {1.6 0.4 21.6 4.0}
+    M9 {1.6 0.4 21.6 6.0}
+}
+set pdn_cut_pitch {M6 0.078 M8 0.114}
+
+# Global placement
+set global_place_density 0.62
+
+# Scan stitching
+set scan_stitch_band_height 10.8
+
+# Placement
+set place_setup_margin 0
+
+# Repair the worst fifth of the failing endpoints only, which bounds the run
+# time while timing is far from closed.
+set place_repair_tns_pct 20
+set place_max_displacement 20
+set place_image_resolution 0.25
+set place_max_utilization 0.70
