@@ -199,19 +199,25 @@ module context_lookup (
     // Host sequence. A request is taken only while no acknowledge is out, since
     // the requester drops it in the cycle after the acknowledge.
     logic [255:0] host_source;
+    logic [2:0]   host_word;
     logic [31:0]  host_segment;
     logic [255:0] host_merged;
 
     // Clear bit 255 of the ancestor row, which holds no ancestor and reads as 0
     assign host_source = host_bitmap ? {128'd0, bitmap_word[host_macro]} : {1'b0, host_row[254:0]};
-    assign host_segment = host_bitmap ? host_source[32*host_address[1:0] +: 32] : host_source[32*host_address[2:0] +: 32];
+    assign host_word = host_bitmap ? {1'b0, host_address[1:0]} : host_address[2:0];
+    assign host_segment = host_source[32*host_word +: 32];
 
+    // Merge the word through constant slices. Yosys writes a variable
+    // part-select on the left side back out with a negative base, and
+    // such a part-select is not shifted in Verilator, so a netlist written
+    // by Yosys would simulate wrongly.
     always_comb begin
         host_merged = host_source;
-        if (host_bitmap) begin
-            host_merged[32*host_address[1:0] +: 32] = host_wdata;
-        end else begin
-            host_merged[32*host_address[2:0] +: 32] = host_wdata;
+        for (int word = 0; word < 8; word++) begin
+            if (host_word == 3'(word)) begin
+                host_merged[32*word +: 32] = host_wdata;
+            end
         end
     end
 
