@@ -22,7 +22,8 @@ module survivor_filter #(
     output logic [5:0]          push_end_node
 );
 
-    // Sample the threshold from the list
+    // Sample the threshold from the list. It is then two cycles old, within
+    // the four that the prefilter may use.
     logic [15:0]         limit_key;
     logic [SEQ_BITS-1:0] limit_seq;
 

@@ -35,23 +35,67 @@ module topk_list #(
     logic                snap_busy;
     logic [SEQ_BITS-1:0] list_seq;
 
-    // Decide from registers only
-    logic insert;
+    // Stage the head in local registers. The key and the insert enable are
+    // held in one copy per group of 16 entries, so that each copy drives a
+    // short broadcast. The keep attributes stop synthesis from merging the
+    // copies back into one register.
+    localparam int GROUP = 16;
+    localparam int COPIES = (K + GROUP - 1) / GROUP;
+
+    logic                    stage_valid;
+    logic                    stage_end;
+    logic [16:0]             stage_token;
+    logic [COPIES-1:0][15:0] stage_key;
+    logic [COPIES-1:0]       stage_insert;
+    logic                    stage_take;
+
+    assign stage_take = ~stage_valid | ~stage_end | ~snap_busy;
+    assign head_pop = head_valid & stage_take;
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            stage_valid <= 1'b0;
+        end else if (stage_take) begin
+            stage_valid <= head_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (stage_take) begin
+            stage_end <= head_end;
+            stage_token <= head_token;
+        end
+    end
+
+    for (genvar copy = 0; copy < COPIES; copy++) begin : g_stage
+        (* keep *) always_ff @(posedge clk) begin
+            if (core_reset) begin
+                stage_insert[copy] <= 1'b0;
+            end else if (stage_take) begin
+                stage_insert[copy] <= head_valid & ~head_end;
+            end
+        end
+
+        (* keep *) always_ff @(posedge clk) begin
+            if (stage_take) begin
+                stage_key[copy] <= head_key;
+            end
+        end
+    end
+
+    // Take an end marker when the snapshot is free, and clear the list with
+    // the reset through the same early control
     logic take_end;
     logic clear;
 
-    assign take_end = head_valid & head_end & ~snap_busy;
-    assign head_pop = head_valid & (~head_end | ~snap_busy);
-
-    // Fold the reset into the early controls to keep it out of the loop
-    assign insert = head_valid & ~head_end & ~core_reset;
+    assign take_end = stage_valid & stage_end & ~snap_busy;
     assign clear = take_end | core_reset;
 
     // Compare the head against every entry
     logic [K-1:0] greater;
 
     for (genvar i = 0; i < K; i++) begin : g_compare
-        assign greater[i] = insert & (head_key > list_key[i]);
+        assign greater[i] = stage_insert[i / GROUP] & (stage_key[i / GROUP] > list_key[i]);
     end
 
     // Shift below the insertion point
@@ -80,10 +124,10 @@ module topk_list #(
         assign keep_key = keep & ~clear;
 
         assign next_key = ({16{move_down}} & upper_key)
-                        | ({16{take_new}} & head_key)
+                        | ({16{take_new}} & stage_key[i / GROUP])
                         | ({16{keep_key}} & list_key[i]);
         assign next_token = ({17{move_down}} & upper_token)
-                          | ({17{take_new}} & head_token)
+                          | ({17{take_new}} & stage_token)
                           | ({17{keep}} & list_token[i]);
 
         always_ff @(posedge clk) begin
