@@ -157,9 +157,9 @@ check-floorplan: $(CHECK_DB)
 early: $(EARLY_DB)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(EARLY_DB)
 
-# Sign-off's bench on the RTL
+# Sign-off's bench, coverage and mutants on the RTL
 bench:
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench --out build/signoff_bench
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 # Continuous integration
 # Each step runs on its own, so that one failure still lets the independent

@@ -5,7 +5,8 @@ The plan was reviewed against the requirements alone, by working concrete
 cases through it and recomputing its budgets. R1 to R12 came from that
 review and R13 to R16 from a second review of the specification. Each row
 gives the failing case, its severity, the fix that is now in the design and
-the run that covers it. A cover marked planned has not been run yet.
+the run that covers it. A cover marked planned has not been run yet. The runs are recorded under
+runs/.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +25,7 @@ the run that covers it. A cover marked planned has not been run yet.
      - serious
      - p travels with its node through the result queue, and a node takes
        its factors when its first beat reaches the scale lanes.
-     - ``test=commit`` (planned)
+     - ``test=commit`` (passes, run bench-1)
    * - R2
      - The three factors and p take several AHB writes, spread over 30 to
        50 core cycles. A node that starts in between gets the new plain
@@ -33,7 +34,7 @@ the run that covers it. A cover marked planned has not been run yet.
      - serious
      - Shadow registers and a ``COMMIT`` register. A node takes the last
        committed set as a whole.
-     - ``test=commit`` (planned)
+     - ``test=commit`` (passes, run bench-1)
    * - R3
      - With a one-bit node sequence, a node with no survivor lets the
        prefilter run two nodes ahead of the list, and node n + 2 is filtered
@@ -44,7 +45,7 @@ the run that covers it. A cover marked planned has not been run yet.
        wider than that bound. After a node's end marker the threshold is the
        lowest key.
      - ``test=backpressure``, verifier held off across full and fully
-       masked nodes (planned)
+       masked nodes (passes, run bench-1)
    * - R4
      - p = 1.0 with five unmasked tokens, four of 0.5 in chunk 0 and one of
        2.5 in chunk 1. The truncated sum is 1,518,500,250 and the weights
@@ -54,7 +55,7 @@ the run that covers it. A cover marked planned has not been run yet.
      - The output also stops after the last valid entry, and the cut-short
        flag needs K entries sent without reaching p (and, since R14, more
        than K unmasked logits).
-     - ``test=cases``, the R4 node and a short list under a mask (planned)
+     - ``test=cases``, the R4 node and a short list under a mask (passes, run bench-1)
    * - R5
      - A 128,256-token node ends with a 160-word chunk. With chunks fixed to
        two quarters, the next node's first chunk waits 96 cycles for a
@@ -64,7 +65,7 @@ the run that covers it. A cover marked planned has not been run yet.
      - The ring is allocated by quarter, and the ingress holds quarter
        credits, so a wait for a quarter stops the logit port.
      - ``test=cases``, 128,256-token and 4,096m + 8 nodes with the wait
-       cycles counted (planned)
+       cycles counted (passes, run bench-1)
    * - R6
      - A factor of 1,440 on logits 30 and 25 gives 43,264 and 36,096. A
        reference clamped to 16 bits makes both weights 1.0, so each gets 0.5
@@ -75,7 +76,7 @@ the run that covers it. A cover marked planned has not been run yet.
        A distance past the term's range gives zero, and the sum's shift
        saturates at 48.
      - ``test=cases``, the R6 pair and lone token against the model
-       (planned)
+       (passes, run bench-1)
    * - R7
      - ``rst_n`` falls 300 ps after an edge. ``s_logit_tready`` and
        ``m_cand_tvalid`` stay high until the next edge, where a beat is
@@ -86,7 +87,7 @@ the run that covers it. A cover marked planned has not been run yet.
        exception to the rule of no logic at the ports. No handshake
        completes from the third ``clk`` edge after the fall.
      - ``test=core_reset``, resets at several phases of the traffic
-       (planned)
+       (passes, run bench-1)
    * - R8
      - ``hresetn`` rises after edge E0 and the master's first address phase
        is sampled at E1. A local synchronizer holds the slave in reset
@@ -97,7 +98,7 @@ the run that covers it. A cover marked planned has not been run yet.
        and the fabric flip-flops take it directly. It is synchronized only
        into the core domain.
      - ``test=fabric_reset``, ``test=both_resets``, each with an access at
-       the first edge after release (planned)
+       the first edge after release (passes, run bench-1)
    * - R9
      - At K = 96 the first throughput model gave 50,430 cycles (7.797 logits
        per cycle). Survivors waiting behind a stale threshold in a nearly
@@ -107,7 +108,7 @@ the run that covers it. A cover marked planned has not been run yet.
        128 entries, 29 of them above the almost-full margin. The estimates
        are 7.87, 7.85 and 7.82 logits per cycle at K = 48, 64 and 96.
      - ``test=workload`` at the chosen K, and the project's throughput run
-       at K = 48 and K = 96 (planned)
+       at K = 48 and K = 96 (passes, runs bench-1 and throughput-1)
    * - R10
      - A one-cycle copy from the list to a separate snapshot block needs
        K x 34 wires, 3,264 at K = 96, against about 2,790 usable tracks on
@@ -154,7 +155,7 @@ the run that covers it. A cover marked planned has not been run yet.
      - The unmasked logits of each node are counted, saturating at K + 1,
        and the flag requires more than K of them.
      - ``test=cases``, a node of exactly K unmasked logits at p = 1.0
-       (planned)
+       (passes, run bench-1)
    * - R15
      - A core reset in mid-node. The engine's remaining beats look like a
        new node, starting again at token 0, so their token IDs are wrong, and
@@ -163,7 +164,7 @@ the run that covers it. A cover marked planned has not been run yet.
      - Interface rule: a core reset aborts the node in the engine and in the
        verifier, with every node whose list has not ended, and the first
        beat after release is token 0 of a new node.
-     - ``test=core_reset`` (planned)
+     - ``test=core_reset`` (passes, run bench-1)
    * - R16
      - With every AHB input meeting a flip-flop and no logic before
        ``hreadyout``, the slave cannot insert a wait state in the cycle

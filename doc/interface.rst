@@ -44,11 +44,23 @@ Port                         Dir   Width  Description
 ============================ ===== ====== ============================================
 
 Every stream and AHB port meets a flip-flop with no logic between, with
-these exceptions. ``s_logit_tready`` and ``m_cand_tvalid`` are gated by the
-core's synchronized reset. ``hreadyout`` is formed from the address phase
-(``hsel``, ``htrans`` and ``hready``) through a few gates, because a slave
-must be able to insert a wait state in the cycle after an address phase and
-must not insert one after an IDLE transfer.
+these exceptions:
+
+- ``s_logit_tready`` and ``m_cand_tvalid`` are gated by the core's
+  synchronized reset.
+- The next value of ``s_logit_tready`` depends on ``s_logit_tvalid`` and
+  ``s_logit_tlast`` through a small multiplexer, because a beat that is
+  accepted with TLAST makes the next beat open a new quarter of the chunk
+  ring. Without it the port would drop ready for about eight cycles at each
+  quarter boundary.
+- ``m_cand_tready`` drives the load enable of the candidate output
+  register directly, as it must for the beat to stay stable while
+  ``m_cand_tvalid`` is high and ``m_cand_tready`` is low.
+- ``hreadyout`` is the AND of two flip-flops: the slave state and the
+  registered address phase (``hsel``, ``htrans[1]``, ``hready``). A slave must
+  insert a wait state in the cycle after an address phase to the core and
+  must not insert one after an IDLE transfer, so the output cannot come from
+  one flip-flop alone.
 
 Logit stream
 ------------

@@ -85,7 +85,9 @@ where ``count`` is ``descriptor_counts[4*node +: 4]``.
 
 ``node_factor_*`` and ``node_p`` are loaded from the committed set when a
 node's first beat leaves the unit (``lane_first``), are valid with every
-beat of that node, and ``commit_taken`` pulses then.
+beat of that node. ``commit_taken`` is high in the cycle before the edge
+that loads them, so that a commit in that same cycle stays pending for the
+next node.
 
 Host port: ``host_mem_request`` is held with its payload until
 ``host_mem_ack`` pulses for one cycle, with ``host_mem_rdata`` in that cycle.
@@ -115,9 +117,11 @@ at that word of the quarter. A chunk ends on ``in_index[8:0] = 511`` or on
 maximum and the count of unmasked keys (``key != 0``) of the node,
 saturating at ``K + 1``.
 
-The reader starts a chunk the cycle after its last word is written, once
+The reader issues a chunk's first read five cycles after its last word is
+written, because the maximum, the ceiling and the shift are pipelined, once
 the previous chunk's read is done, and when fewer than two node results are
-outstanding (node-ending chunks started minus ``result_pop`` pulses). It
+outstanding (node-ending chunks started minus ``result_pop`` pulses). The
+limit is applied at every chunk start. It
 reads one word per cycle. With each word it gives ``read_reference`` (the
 reference of the chunk, as an integer-valued BF16), ``read_has_reference``,
 ``read_shift`` (``min(Rc - Rp, 48)`` when the reference rose since the
@@ -170,8 +174,10 @@ head is presented on ``head_*`` and leaves on ``head_pop``.
 topk_list
 ~~~~~~~~~
 
-K entries of ``{valid, key, token}`` in order. In each cycle with
-``head_valid``: an entry is inserted and popped, or an end marker is taken
+K entries of ``{key, token}`` in order, an entry being valid when its key
+is not 0. ``head_pop`` takes the queue head into a stage register, which is
+copied once per 16 entries so that each copy drives a local group of
+compares. In the next cycle, with a staged item: an entry is inserted and popped, or an end marker is taken
 and popped if the snapshot is free (the list is copied into the snapshot
 entries beside it in one cycle and cleared, and the list's sequence
 increments), else the head is held. ``threshold_key`` is registered: the
@@ -187,7 +193,7 @@ candidate_emit
 ~~~~~~~~~~~~~~
 
 Takes one result and one node's snapshot items at a time. Computes ``Q``
-(sequential division), ``p * S``, each item's weight with its own
+(sequential division, one quotient bit every two cycles, about 67 cycles), ``p * S``, each item's weight with its own
 ``exp2_lane`` against the result's reference, the probability, the running
 weight, the stop and the flags, and drives the candidate port through an
 output register. Items after the stop are drained without output.

@@ -49,7 +49,7 @@ Stage Unit                                Cycles   Function
       ``survivor_queue``                  1        9 writes and 1 read per cycle, head filter
 7     ``topk_list``                       1 per    K sorted entries, threshold, snapshot entries
                                           item
-8     ``candidate_emit``                  about 40 reciprocal of the sum, weight and probability
+8     ``candidate_emit``                  about 81 reciprocal of the sum, weight and probability
                                           + K      per entry, top-p stop, flags, port register
 Host  ``ahb_slave``, ``host_crossing``,   crossing AHB-Lite slave on ``hclk``, four-phase crossing,
       ``config_regs``                              registers and descriptor table on ``clk``
@@ -92,7 +92,8 @@ four quarter credits. A beat that opens a quarter takes one, and the reader
 returns one when it leaves a quarter, so ``s_logit_tready`` falls only when
 the next beat would open a quarter that is still being read.
 
-The reader starts a chunk in the cycle after its last word is written, once
+The reader issues a chunk's first read five cycles after its last word is
+written, which leaves time for the pipelined maximum, ceiling and shift, once
 the previous chunk's read is done and fewer than two node results wait for
 the output stage. It reads one word per cycle, so in steady state it reads
 the second half of chunk c while the writer fills the first half of chunk
@@ -167,7 +168,8 @@ the 11 cycles before new survivors arrive after a stall ends, so the list
 does not idle. The input then waits about ``K ln 7.2 - 29`` cycles per node.
 Other bubbles at a node boundary stay under 10 cycles. After the last beat
 of the last node, the last chunk is read (512 cycles), and the output stage
-takes about 40 cycles and then sends at most K candidates.
+takes about 81 cycles, most of them in its divider, which gives one quotient
+bit every two cycles, and then sends at most K candidates.
 
 The bench's workload streams three 131,072-token nodes back to back with
 10% of the logits masked, and 393,216 logits must take at most
@@ -180,14 +182,16 @@ Fill insertions, K (1 + ln 7.2)        143        190        286
 Backlog, K ln 7.2                      95         126        190
 Input wait per node, backlog - 29      66         97         161
 Per node, 16,384 + wait + 10           16,460     16,491     16,555
-Tail, 512 + 40 + K                     600        616        648
-Three nodes and the tail               49,980     50,089     50,313
-Logits per cycle, 393,216 / total      7.87       7.85       7.82
-Margin to 50,412                       432        323        99
+Tail, 512 + 81 + K                     641        657        689
+Three nodes and the tail               50,021     50,130     50,354
+Logits per cycle, 393,216 / total      7.86       7.84       7.81
+Margin to 50,412                       391        282        58
 ====================================== ========== ========== ==========
 
 The estimate meets 7.8 at every K from 48 to 96, with the smallest margin at
-K = 96. It counts every queue entry as an insertion, while entries that
+K = 96. The measured figures are 7.8482 at K = 48 and 7.7993 at K = 96
+(run throughput-1), so the estimate is about 0.01 optimistic at K = 96 and
+the requirement is missed there by 0.0007. It counts every queue entry as an insertion, while entries that
 passed a stale threshold also hold queue space until the head filter drops
 them, so the measured figure is the one that counts. The bench reports it
 at the chosen K, and a run of the project's own at K = 48 and K = 96 checks
