@@ -21,5 +21,5 @@ The coverage check of the same configuration passed (3 of 3 items). The
 mutant check could not run: with no mutant on, every bench run fails on the
 RTL as Yosys reads it, so Yosys and Verilator read some construct
 differently. Run mutants-1 records the cause and the fix, and its repeat on
-the landing commit gives 7.8482 logits per cycle with every bench run
+commit ce32007 gives 7.8482 logits per cycle with every bench run
 passing.

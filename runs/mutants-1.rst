@@ -32,7 +32,7 @@ Place                               Mutant
 
 The run took 716 s on five cores.
 
-The run was repeated on the landing commit with the staged list head
+The run was repeated on commit ce32007, with the staged list head
 (``--only lock,design,bench,coverage,mutants``): every check passed, the
 mutant check in 691 s on six cores, with the same four survivors, and the
 bench gave 7.8482 logits per cycle at K = 48.

@@ -15,10 +15,10 @@ place-1        b4ba973    global placement -        -        -      -         - 
 place-2        b4ba973    global placement -        -        -      -         -     28,742        stopped after 43 min in timing-driven buffering
 place-3        7ef6baa    global placement -2,046   -1,424   -      -         -     28,742        notch empty, early check and floorplan check pass
 ci-1           7ef6baa    global placement -1,419   -672     -      -         -     28,240        CI from a clean checkout, 13 passed, 0 failed
-mutants-1      3f718a8    RTL mutants      -        -        -      -         -     -             29 of 30 and 17 of 20 caught
+mutants-1      ce32007    RTL mutants      -        -        -      -         -     -             29 of 30 and 17 of 20 caught
 ============== ========== ================ ======== ======== ====== ========= ===== ============= ==============================
 
 Synthesis figures are from OpenSTA with ideal clocks and no wire load, and
 those of place-3 from placement parasitics before any repair. The area
 counts the synthesized standard cells and the macros. Runs synth-1 to
-place-3 used the RTL at K = 64; the landing commit sets K = 48.
+place-3 used the RTL at K = 64; commit b4ba973 sets K = 48.

@@ -19,11 +19,11 @@ items are in `signoff/pending`.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Testbench against the model | pass | 12 of 12 runs pass | mutants-1 (repeat) | landing commit |
-| Sustained logits per cycle, K = 48 (bench) | at least 7.8 | 7.8482 | mutants-1 (repeat) | landing commit |
+| Testbench against the model | pass | 12 of 12 runs pass | mutants-1 (repeat) | ce32007 |
+| Sustained logits per cycle, K = 48 (bench) | at least 7.8 | 7.8482 | mutants-1 (repeat) | ce32007 |
 | Logits per cycle, K = 48 and K = 96 | at least 7.8 | 7.8482 and 7.7993 (open) | throughput-1 | ce32007 |
-| Line and branch coverage | 90% | passed (sign-off coverage check) | mutants-1 | landing commit |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 85%, four survivors listed | mutants-1 | landing commit |
+| Line and branch coverage | 90% | passed (sign-off coverage check) | mutants-1 | ce32007 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 85%, four survivors listed | mutants-1 | ce32007 |
 | Standard cells | about 50,000 | 136,108 at K = 64, 132,541 at K = 48 (open) | synth-1, ci-1 | b4ba973 with K = 64, 7ef6baa |
 | K | 48 to 96, nearest 50,000 cells | 48 | synth-1 | b4ba973 |
 | Utilization over the L | 53% at start | 53.2% at the floorplan (K = 48) | ci-1 | 7ef6baa |
