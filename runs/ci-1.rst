@@ -28,3 +28,8 @@ placement, before any repair, reads::
 
     worst slack max -1418.5
     tns max -672264.9
+
+The run was repeated on commit 91e13d2, with coverage and mutants in the
+bench step and the staged list head, again from a clean checkout: 13
+passed, 0 failed, in about 35 minutes (2,104 s in the steps). Synthesis
+there gives 130,651 cells (130,642 standard cells, 17,892 flip-flops).
