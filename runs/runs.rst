@@ -15,6 +15,7 @@ place-1        b4ba973    global placement -        -        -      -         - 
 place-2        b4ba973    global placement -        -        -      -         -     28,742        stopped after 43 min in timing-driven buffering
 place-3        7ef6baa    global placement -2,046   -1,424   -      -         -     28,742        notch empty, early check and floorplan check pass
 ci-1           7ef6baa    global placement -1,419   -672     -      -         -     28,240        CI from a clean checkout, 13 passed, 0 failed
+place-4        fbcc5ea    global placement -634     -300     -      -         -     28,107        worst paths by unit after repair_design
 mutants-1      ce32007    RTL mutants      -        -        -      -         -     -             29 of 30 and 17 of 20 caught
 ============== ========== ================ ======== ======== ====== ========= ===== ============= ==============================
 
