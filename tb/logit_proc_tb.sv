@@ -1326,6 +1326,61 @@ module logit_proc_tb;
             end
             ready_percent = 100;
             drain();
+
+            // With few survivors and one quarter per node, the queue keeps room and a quarter is always free
+            $display("backpressure: back-to-back nodes with room behind the port");
+            set = make_config(16'h3FB9, 16'h3F39, 16'h4039, 17'h00000);
+            write_config(set);
+            gap_percent = 0;
+            begin
+                longint waited_before;
+                longint beats_before;
+                int     first_job;
+                int     last_job;
+                first_job = jobs.size();
+                for (int i = 0; i < 16; i++) begin
+                    job = new($sformatf("back to back %0d", i), 6'(random_below(64)), random_range(200, 250));
+                    for (int lane = 0; lane < 6; lane++) begin
+                        job.set_logit(random_below(job.token_count()), random_logit(120, 131), 1'b0);
+                    end
+                    submit(job, set);
+                end
+                last_job = jobs.size() - 1;
+                waited_before = waiting_cycles;
+                beats_before = accepted_beats;
+                wait_accepted(last_job + 1, 0);
+                $display("backpressure: %0d beats in %0d nodes, %0d cycles with s_logit_tready low",
+                         accepted_beats - beats_before, last_job - first_job + 1, waiting_cycles - waited_before);
+                if (waiting_cycles != waited_before) begin
+                    report_error($sformatf("s_logit_tready fell %0d times between back-to-back nodes with room behind the port",
+                                           waiting_cycles - waited_before));
+                end
+            end
+            drain();
+
+            // One-beat nodes of eight survivors fill the queue at nine entries per beat. The first node sets the fill
+            // level modulo nine, so the rounds cross the almost-full level at every offset.
+            $display("backpressure: nine queue entries per beat at the almost-full level");
+            set = make_config(16'h3F80, 16'h3F80, 16'h3F80, 17'h10000);
+            write_config(set);
+            for (int offset = 0; offset < 9; offset++) begin
+                ready_hold_low = 1'b1;
+                job = new($sformatf("offset %0d", offset), 6'(offset), 1);
+                for (int lane = 0; lane < offset; lane++) begin
+                    job.set_logit(lane, 16'h3F80 + 16'(lane), 1'b0);
+                end
+                submit(job, set);
+                for (int i = 0; i < 24; i++) begin
+                    job = new($sformatf("full beat %0d.%0d", offset, i), 6'(i), 1);
+                    for (int lane = 0; lane < 8; lane++) begin
+                        job.set_logit(lane, 16'h4000 + 16'(8 * i + lane), 1'b0);
+                    end
+                    submit(job, set);
+                end
+                repeat (400) @(posedge clk);
+                ready_hold_low = 1'b0;
+                drain();
+            end
         endtask
 
         // Every register, the descriptors and the memories, and the errors
@@ -1535,6 +1590,22 @@ module logit_proc_tb;
                 host_expect(ADDRESS_BITMAP + 16'(4 * ((j + 1) % 256)), shadow.bitmap[(j + 1) % 256], "bitmap in traffic");
             end
             drain();
+
+            // Read ancestor rows and bitmap words while the nodes read the same macros
+            $display("host: memory reads while nodes stream");
+            for (int i = 0; i < 6; i++) begin
+                submit(random_node($sformatf("read in traffic %0d", i), 6'(random_below(64)), random_range(20, 300), 10,
+                                   122, 129), set);
+            end
+            while (first_pending < jobs.size()) begin
+                int n;
+                int j;
+                n = random_below(64);
+                j = random_below(256);
+                addresses = {ADDRESS_ANCESTOR + 16'(32 * n + 4 * random_below(8)), ADDRESS_BITMAP + 16'(4 * j)};
+                values = {shadow.ancestors[n][32 * ((addresses[0] >> 2) % 8) +: 32], shadow.bitmap[j]};
+                host_expect_many(addresses, values, "memory read in traffic");
+            end
         endtask
 
         // Factor and p updates that land during nodes
