@@ -190,3 +190,14 @@ clean:
 	rm -rf $(BUILD) build/signoff_bench build/signoff/$(TOP).early
 
 FORCE:
+
+# Scan shift and four-state simulations
+.PHONY: scan-shift-sim four-state-sim
+
+scan-shift-sim: $(BUILD)/6_scan_stitch.odb
+	@mkdir -p $(LOGS)
+	scripts/scan_shift_sim.sh $(BUILD)/6_scan_stitch.odb $(REPORTS)/scan_chains.txt 2>&1 | tee $(LOGS)/scan_shift_sim.log
+
+four-state-sim: $(BUILD)/1_synth.v
+	@mkdir -p $(LOGS)
+	scripts/four_state_sim.sh $(BUILD)/1_synth.v 2>&1 | tee $(LOGS)/four_state_sim.log
