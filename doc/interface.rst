@@ -189,7 +189,7 @@ Address             Name                 Access Reset           Contents
 
 The addresses 0x000C, 0x0030 to 0x00FC, 0x0200 to 0x07FC, 0x1000 to 0x3FFC
 and 0x8000 to 0xFFFC are unmapped. Row bit 255 of an ancestor row is not
-used by the datapath and reads back as written. ``ANCESTOR`` and ``BITMAP``
+used by the datapath, is stored as 0 and reads as 0. ``ANCESTOR`` and ``BITMAP``
 are held in macros, whose contents are unknown at power-up, so write every
 word that a node will use before you send the node.
 
