@@ -404,9 +404,11 @@ module logit_proc #(
     logic [SEQ_BITS-1:0] threshold_seq;
 
     logic                push_valid;
+    logic [8:0]          push_select;
+    logic [9*4-1:0]      push_rank;
     logic [3:0]          push_count;
-    logic [8*33-1:0]     push_entries;
-    logic                push_end;
+    logic [127:0]        push_key;
+    logic [13:0]         push_index;
     logic [5:0]          push_end_node;
 
     survivor_filter #(
@@ -422,9 +424,11 @@ module logit_proc #(
         .threshold_key(threshold_key),
         .threshold_seq(threshold_seq),
         .push_valid   (push_valid),
+        .push_select  (push_select),
+        .push_rank    (push_rank),
         .push_count   (push_count),
-        .push_entries (push_entries),
-        .push_end     (push_end),
+        .push_key     (push_key),
+        .push_index   (push_index),
         .push_end_node(push_end_node)
     );
 
@@ -440,12 +444,17 @@ module logit_proc #(
     ) u_survivor_queue (
         .clk              (clk),
         .core_reset       (core_reset),
-        .push_valid       (push_valid),
-        .push_count       (push_count),
-        .push_entries     (push_entries),
-        .push_end         (push_end),
-        .push_end_node    (push_end_node),
+        .test_enable      (scan_en),
+        .beat_valid       (beat_valid),
+        .port_ready       (s_logit_tready),
         .almost_full      (queue_almost_full),
+        .push_valid       (push_valid),
+        .push_select      (push_select),
+        .push_rank        (push_rank),
+        .push_count       (push_count),
+        .push_key         (push_key),
+        .push_index       (push_index),
+        .push_end_node    (push_end_node),
         .threshold_key    (threshold_key),
         .threshold_seq    (threshold_seq),
         .head_valid       (head_valid),

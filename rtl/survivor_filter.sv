@@ -16,14 +16,17 @@ module survivor_filter #(
     input  logic [SEQ_BITS-1:0] threshold_seq,
 
     output logic                push_valid,
+    output logic [8:0]          push_select,
+    output logic [9*4-1:0]      push_rank,
     output logic [3:0]          push_count,
-    output logic [8*33-1:0]     push_entries,
-    output logic                push_end,
+    output logic [127:0]        push_key,
+    output logic [13:0]         push_index,
     output logic [5:0]          push_end_node
 );
 
-    // Sample the threshold from the list. It is then two cycles old, within
-    // the four that the prefilter may use.
+    // Sample the threshold from the list, then pick the key for the next beat
+    // from the node sequence. The key is then three cycles old, within the
+    // four that the prefilter may use.
     logic [15:0]         limit_key;
     logic [SEQ_BITS-1:0] limit_seq;
 
@@ -39,95 +42,71 @@ module survivor_filter #(
 
     // Count the nodes passed
     logic [SEQ_BITS-1:0] node_seq;
+    logic [SEQ_BITS-1:0] next_node_seq;
+
+    assign next_node_seq = node_seq + SEQ_BITS'(in_valid & in_last);
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
             node_seq <= '0;
-        end else if (in_valid & in_last) begin
-            node_seq <= node_seq + 1'b1;
+        end else begin
+            node_seq <= next_node_seq;
         end
     end
 
-    // Stage 1: compare every lane
+    // Compare only against a threshold of the beat's own node
     logic [15:0] effective_key;
-    logic [7:0]  survive;
-
-    assign effective_key = (limit_seq == node_seq) ? limit_key : 16'h0000;
-
-    for (genvar lane = 0; lane < 8; lane++) begin : g_compare
-        assign survive[lane] = in_key[16*lane +: 16] > effective_key;
-    end
-
-    logic         compare_valid;
-    logic [7:0]   compare_survive;
-    logic [127:0] compare_key;
-    logic [5:0]   compare_node;
-    logic [13:0]  compare_index;
-    logic         compare_last;
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
-            compare_valid <= 1'b0;
+            effective_key <= '0;
         end else begin
-            compare_valid <= in_valid;
+            effective_key <= (limit_seq == next_node_seq) ? limit_key : 16'h0000;
         end
     end
 
-    always_ff @(posedge clk) begin
-        compare_survive <= survive;
-        compare_key <= in_key;
-        compare_node <= in_node;
-        compare_index <= in_index;
-        compare_last <= in_last;
+    // Compare every lane
+    logic [8:0] select;
+
+    for (genvar lane = 0; lane < 8; lane++) begin : g_compare
+        assign select[lane] = in_key[16*lane +: 16] > effective_key;
     end
 
-    // Stage 2: rank each survivor among the lanes below it
-    logic [2:0] rank [8];
-    logic [3:0] survivor_count;
+    assign select[8] = in_last;
+
+    // Rank each survivor among the lanes below it. The end marker is a ninth
+    // lane that follows every survivor.
+    logic [3:0] rank [9];
 
     always_comb begin
-        rank[0] = 3'd0;
-        for (int lane = 1; lane < 8; lane++) begin
-            rank[lane] = rank[lane-1] + 3'(compare_survive[lane-1]);
-        end
-        survivor_count = 4'(rank[7]) + 4'(compare_survive[7]);
-    end
-
-    // Compact the survivors in lane order
-    logic [15:0] slot_key  [8];
-    logic [2:0]  slot_lane [8];
-
-    always_comb begin
-        for (int slot = 0; slot < 8; slot++) begin
-            slot_key[slot] = '0;
-            slot_lane[slot] = '0;
-            for (int lane = 0; lane < 8; lane++) begin
-                if (compare_survive[lane] && rank[lane] == 3'(slot)) begin
-                    slot_key[slot] = slot_key[slot] | compare_key[16*lane +: 16];
-                    slot_lane[slot] = slot_lane[slot] | 3'(lane);
-                end
+        for (int lane = 0; lane < 9; lane++) begin
+            rank[lane] = '0;
+            for (int below = 0; below < lane; below++) begin
+                rank[lane] = rank[lane] + 4'(select[below]);
             end
         end
     end
 
+    // Register the beat for the queue's write
     always_ff @(posedge clk) begin
         if (core_reset) begin
             push_valid <= 1'b0;
-            push_end <= 1'b0;
         end else begin
-            push_valid <= compare_valid;
-            push_end <= compare_valid & compare_last;
+            push_valid <= in_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        push_count <= survivor_count;
-        push_end_node <= compare_node;
+        push_select <= select;
+        push_count <= rank[8] + 4'(in_last);
+        push_key <= in_key;
+        push_index <= in_index;
+        push_end_node <= in_node;
     end
 
-    for (genvar slot = 0; slot < 8; slot++) begin : g_entry
+    for (genvar lane = 0; lane < 9; lane++) begin : g_rank
         always_ff @(posedge clk) begin
-            push_entries[33*slot +: 33] <= {slot_key[slot], compare_index, slot_lane[slot]};
+            push_rank[4*lane +: 4] <= rank[lane];
         end
     end
 

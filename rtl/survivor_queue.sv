@@ -6,13 +6,19 @@ module survivor_queue #(
 ) (
     input  logic                clk,
     input  logic                core_reset,
+    input  logic                test_enable,
+
+    input  logic                beat_valid,
+    input  logic                port_ready,
+    output logic                almost_full,
 
     input  logic                push_valid,
+    input  logic [8:0]          push_select,
+    input  logic [9*4-1:0]      push_rank,
     input  logic [3:0]          push_count,
-    input  logic [8*33-1:0]     push_entries,
-    input  logic                push_end,
+    input  logic [127:0]        push_key,
+    input  logic [13:0]         push_index,
     input  logic [5:0]          push_end_node,
-    output logic                almost_full,
 
     input  logic [15:0]         threshold_key,
     input  logic [SEQ_BITS-1:0] threshold_seq,
@@ -24,79 +30,105 @@ module survivor_queue #(
     input  logic                head_pop
 );
 
-    // Cycles around the loop from the tready flop through the push and the
-    // flag back to the tready flop. Each beat in that loop can still write
-    // nine entries after the flag rises, so that much room is kept free.
-    localparam int INGRESS_LATENCY = 1;
-    localparam int LOOKUP_LATENCY = 4;
-    localparam int SCALE_LATENCY = 2;
-    localparam int FILTER_LATENCY = 2;
-    localparam int FLAG_LATENCY = 1;
-    localparam int READY_LATENCY = 1;
-    localparam int BEATS_IN_FLIGHT = INGRESS_LATENCY + LOOKUP_LATENCY + SCALE_LATENCY + FILTER_LATENCY
-                                   + FLAG_LATENCY + READY_LATENCY;
-    localparam int MARGIN = 9 * BEATS_IN_FLIGHT;
-
-    // DEPTH must be a power of two, 32 or more, and larger than MARGIN
+    // DEPTH must be a power of two, 64 or more
     localparam int BANKS = 16;
+    localparam int GROUPS = 4;
     localparam int ADDR_BITS = $clog2(DEPTH);
     localparam int ROWS = DEPTH / BANKS;
     localparam int ROW_BITS = ADDR_BITS - 4;
+    localparam int GROUP_ENTRIES = DEPTH / GROUPS;
+    localparam int GROUP_BITS = ADDR_BITS - 2;
     localparam int WINDOW = 4;
 
-    // An entry is {key, token}. An end marker has key 0 and the node index
-    // in its token, since every survivor key is above 0.
-    logic [32:0] storage [BANKS][ROWS];
+    // A beat brings at most eight survivors and an end marker
+    localparam int BEAT_ENTRIES = 9;
 
     logic [ADDR_BITS:0] write_pointer;
+    logic [ADDR_BITS:0] stored_pointer;
     logic [ADDR_BITS:0] read_pointer;
-    logic [ADDR_BITS:0] occupancy;
+    logic [2:0]         fill;
 
-    assign occupancy = write_pointer - read_pointer;
+    // Reserve nine entries for each beat from the cycle that it appears on
+    // beat_valid, and return the unused ones once its survivors are counted
+    logic [ADDR_BITS:0] reserved;
+    logic [ADDR_BITS:0] beat_claim;
+    logic [ADDR_BITS:0] push_return;
 
-    // Place the end marker after the survivors
-    logic [32:0] end_entry;
-    logic [3:0]  write_count;
+    assign beat_claim = beat_valid ? (ADDR_BITS + 1)'(BEAT_ENTRIES) : '0;
+    assign push_return = push_valid ? (ADDR_BITS + 1)'(BEAT_ENTRIES) - (ADDR_BITS + 1)'(push_count) : '0;
 
-    assign end_entry = {16'h0000, 11'h000, push_end_node};
-    assign write_count = push_valid ? push_count + 4'(push_end) : 4'd0;
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            reserved <= '0;
+        end else begin
+            reserved <= reserved + beat_claim - push_return - (ADDR_BITS + 1)'(fill);
+        end
+    end
 
-    // Rotate the items onto the banks from the write pointer
-    logic [3:0]          write_low;
-    logic [ROW_BITS-1:0] write_row;
+    // Raise the flag unless the beat on beat_valid, the beat that the port
+    // can take now and one more beat all fit. The flag is not registered: the
+    // ingress registers it into its ready flop, which then decides exactly
+    // that one more beat.
+    logic [1:0] unreserved;
+
+    assign unreserved = 2'(beat_valid) + 2'(port_ready);
+
+    always_comb begin
+        case (unreserved)
+            2'd0:    almost_full = reserved > (ADDR_BITS + 1)'(DEPTH - BEAT_ENTRIES);
+            2'd1:    almost_full = reserved > (ADDR_BITS + 1)'(DEPTH - 2 * BEAT_ENTRIES);
+            default: almost_full = reserved > (ADDR_BITS + 1)'(DEPTH - 3 * BEAT_ENTRIES);
+        endcase
+    end
+
+    // Rotate the survivors and the end marker onto the banks from the write
+    // pointer. Entry i of the queue sits in bank i mod 16, row i / 16.
+    logic [3:0] write_low;
 
     assign write_low = write_pointer[3:0];
-    assign write_row = write_pointer[ADDR_BITS-1:4];
+
+    logic [BANKS-1:0] bank_write;
+    logic [32:0]      bank_data [BANKS];
+    logic [ROW_BITS-1:0] bank_row [BANKS];
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_write
-        logic [3:0]          offset;
-        logic                lane_write;
-        logic [ROW_BITS-1:0] lane_row;
-        logic [32:0]         lane_data;
+        logic [8:0]  hit;
+        logic [15:0] key;
+        logic [2:0]  lane_number;
 
-        assign offset = 4'(bank) - write_low;
-        assign lane_write = offset < write_count;
-
-        if (bank == BANKS - 1) begin : g_last
-            assign lane_row = write_row;
-        end else begin : g_wrap
-            assign lane_row = (write_low > 4'(bank)) ? write_row + 1'b1 : write_row;
+        for (genvar lane = 0; lane < 9; lane++) begin : g_hit
+            assign hit[lane] = push_valid & push_select[lane]
+                             & (write_low + push_rank[4*lane +: 4] == 4'(bank));
         end
 
         always_comb begin
-            lane_data = {33{offset == push_count}} & end_entry;
-            for (int slot = 0; slot < 8; slot++) begin
-                if (offset == 4'(slot) && 4'(slot) < push_count) begin
-                    lane_data = lane_data | push_entries[33*slot +: 33];
-                end
+            key = '0;
+            lane_number = '0;
+            for (int lane = 0; lane < 8; lane++) begin
+                key = key | ({16{hit[lane]}} & push_key[16*lane +: 16]);
+                lane_number = lane_number | ({3{hit[lane]}} & 3'(lane));
             end
         end
 
-        for (genvar row = 0; row < ROWS; row++) begin : g_row
-            always_ff @(posedge clk) begin
-                if (lane_write && lane_row == ROW_BITS'(row)) begin
-                    storage[bank][row] <= lane_data;
-                end
+        // Stage the bank's write so that the storage sees only local registers
+        always_ff @(posedge clk) begin
+            if (core_reset) begin
+                bank_write[bank] <= 1'b0;
+            end else begin
+                bank_write[bank] <= |hit;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            bank_data[bank] <= hit[8] ? {16'h0000, 11'h000, push_end_node} : {key, push_index, lane_number};
+        end
+
+        // Write the bank's rows in turn
+        always_ff @(posedge clk) begin
+            if (core_reset) begin
+                bank_row[bank] <= '0;
+            end else if (bank_write[bank]) begin
+                bank_row[bank] <= bank_row[bank] + 1'b1;
             end
         end
     end
@@ -104,107 +136,142 @@ module survivor_queue #(
     always_ff @(posedge clk) begin
         if (core_reset) begin
             write_pointer <= '0;
+            stored_pointer <= '0;
         end else begin
-            write_pointer <= write_pointer + (ADDR_BITS + 1)'(write_count);
+            write_pointer <= write_pointer + (push_valid ? (ADDR_BITS + 1)'(push_count) : '0);
+            stored_pointer <= write_pointer;
         end
     end
 
-    // Raise the flag from the occupancy after this cycle's writes. Reads of
-    // the same cycle are left out, so the flag can rise a cycle early but
-    // never late.
-    logic [ADDR_BITS:0] filled;
+    // Storage rows, each on its own gated clock so that no entry needs a
+    // load multiplexer. An entry is {key, token}. An end marker has key 0 and
+    // the node index in its token, since every survivor key is above 0.
+    logic [32:0] storage [BANKS][ROWS];
 
-    assign filled = occupancy + (ADDR_BITS + 1)'(write_count);
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+        for (genvar row = 0; row < ROWS; row++) begin : g_row
+            logic        row_clk;
+            logic [32:0] entry;
 
-    always_ff @(posedge clk) begin
-        if (core_reset) begin
-            almost_full <= 1'b0;
-        end else begin
-            almost_full <= filled > (ADDR_BITS + 1)'(DEPTH - MARGIN);
+            clock_gate u_row_gate (
+                .clk        (clk),
+                .enable     (bank_write[bank] && bank_row[bank] == ROW_BITS'(row)),
+                .test_enable(test_enable),
+                .gated_clk  (row_clk)
+            );
+
+            always_ff @(posedge row_clk) begin
+                entry <= bank_data[bank];
+            end
+
+            assign storage[bank][row] = entry;
         end
     end
 
-    // Fetch the next four entries from the read pointer
-    logic [3:0]          read_low;
-    logic [ROW_BITS-1:0] read_row;
-    logic [32:0]         bank_out [BANKS];
-    logic [32:0]         fetch [WINDOW];
-    logic [2:0]          available;
+    // Read one entry per group of banks. Group g holds the entries whose
+    // index is g mod 4, so the four entries from the read pointer come one
+    // from each group, and each group only steps through its own entries.
+    logic [ADDR_BITS:0] stored;
+    logic [2:0]         available;
+    logic [32:0]        group_out [GROUPS];
 
-    assign read_low = read_pointer[3:0];
-    assign read_row = read_pointer[ADDR_BITS-1:4];
-    assign available = (occupancy > (ADDR_BITS + 1)'(WINDOW)) ? 3'(WINDOW) : 3'(occupancy);
+    assign stored = stored_pointer - read_pointer;
+    assign available = (stored > (ADDR_BITS + 1)'(WINDOW)) ? 3'(WINDOW) : 3'(stored);
 
-    for (genvar bank = 0; bank < BANKS; bank++) begin : g_read
-        logic [ROW_BITS-1:0] bank_row;
+    for (genvar group = 0; group < GROUPS; group++) begin : g_read
+        logic [GROUP_BITS-1:0] group_pointer;
+        logic [1:0]            position;
 
-        if (bank == BANKS - 1) begin : g_last
-            assign bank_row = read_row;
-        end else begin : g_wrap
-            assign bank_row = (read_low > 4'(bank)) ? read_row + 1'b1 : read_row;
-        end
+        assign position = 2'(group) - read_pointer[1:0];
 
-        always_comb begin
-            bank_out[bank] = '0;
-            for (int row = 0; row < ROWS; row++) begin
-                bank_out[bank] = bank_out[bank] | ({33{bank_row == ROW_BITS'(row)}} & storage[bank][row]);
+        always_ff @(posedge clk) begin
+            if (core_reset) begin
+                group_pointer <= '0;
+            end else if (3'(position) < fill) begin
+                group_pointer <= group_pointer + 1'b1;
             end
         end
-    end
-
-    for (genvar slot = 0; slot < WINDOW; slot++) begin : g_fetch
-        logic [3:0] fetch_bank;
-
-        assign fetch_bank = read_low + 4'(slot);
 
         always_comb begin
-            fetch[slot] = '0;
-            for (int bank = 0; bank < BANKS; bank++) begin
-                fetch[slot] = fetch[slot] | ({33{fetch_bank == 4'(bank)}} & bank_out[bank]);
+            group_out[group] = '0;
+            for (int entry = 0; entry < GROUP_ENTRIES; entry++) begin
+                group_out[group] = group_out[group]
+                                 | ({33{group_pointer == GROUP_BITS'(entry)}} & storage[4 * (entry % 4) + group][entry / 4]);
             end
         end
     end
 
     // Prefetch buffer between the storage and the window. It is filled from
     // registered state only, so the storage read never waits for this
-    // cycle's drops and pops.
+    // cycle's drops and pops. Its tail moves with the read pointer, so slot s
+    // is always loaded from group s mod 4.
     localparam int BUFFER = 2 * WINDOW;
 
     logic [32:0] buffer_entry [BUFFER];
     logic [3:0]  buffer_head;
     logic [3:0]  buffer_tail;
     logic [3:0]  buffer_count;
-    logic [2:0]  fill;
 
+    assign buffer_tail = read_pointer[3:0];
     assign buffer_count = buffer_tail - buffer_head;
     assign fill = (buffer_count <= 4'(BUFFER - WINDOW)) ? available : 3'd0;
 
     for (genvar slot = 0; slot < BUFFER; slot++) begin : g_buffer
-        logic [2:0] offset;
+        logic [2:0]  offset;
+        logic        slot_clk;
+        logic [32:0] entry;
 
         assign offset = 3'(slot) - buffer_tail[2:0];
 
-        always_ff @(posedge clk) begin
-            if (offset < fill) begin
-                buffer_entry[slot] <= fetch[offset[1:0]];
-            end
+        clock_gate u_slot_gate (
+            .clk        (clk),
+            .enable     (offset < fill),
+            .test_enable(test_enable),
+            .gated_clk  (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
+            entry <= group_out[slot % GROUPS];
         end
+
+        assign buffer_entry[slot] = entry;
     end
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
-            buffer_tail <= '0;
             read_pointer <= '0;
         end else begin
-            buffer_tail <= buffer_tail + 4'(fill);
             read_pointer <= read_pointer + (ADDR_BITS + 1)'(fill);
+        end
+    end
+
+    // Sample the threshold beside the window. Within a node it only rises,
+    // so an older value drops fewer entries and never a live one. Every
+    // entry is compared a cycle before the window uses the result, which
+    // keeps the compare out of the drop and shift logic.
+    logic [15:0]         limit_key;
+    logic [SEQ_BITS-1:0] limit_seq;
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            limit_key <= '0;
+            limit_seq <= '0;
+        end else begin
+            limit_key <= threshold_key;
+            limit_seq <= threshold_seq;
         end
     end
 
     // Present the next four buffered entries
     logic [32:0]       buffer_out [WINDOW];
     logic [WINDOW-1:0] buffer_out_end;
+    logic [WINDOW-1:0] buffer_out_below;
+    logic [BUFFER-1:0] buffer_below;
     logic [2:0]        buffered;
+
+    for (genvar entry = 0; entry < BUFFER; entry++) begin : g_buffer_below
+        assign buffer_below[entry] = buffer_entry[entry][32:17] <= limit_key;
+    end
 
     assign buffered = (buffer_count > 4'(WINDOW)) ? 3'(WINDOW) : 3'(buffer_count);
 
@@ -215,8 +282,10 @@ module survivor_queue #(
 
         always_comb begin
             buffer_out[slot] = '0;
+            buffer_out_below[slot] = 1'b0;
             for (int entry = 0; entry < BUFFER; entry++) begin
                 buffer_out[slot] = buffer_out[slot] | ({33{position == 3'(entry)}} & buffer_entry[entry]);
+                buffer_out_below[slot] = buffer_out_below[slot] | (position == 3'(entry) && buffer_below[entry]);
             end
         end
 
@@ -226,7 +295,10 @@ module survivor_queue #(
     // Window of the entries behind the head
     logic [WINDOW-1:0] window_valid;
     logic [WINDOW-1:0] window_end;
+    logic [WINDOW-1:0] window_low;
+    logic [WINDOW-1:0] window_below;
     logic [32:0]       window_entry [WINDOW];
+    logic [SEQ_BITS-1:0] checked_seq;
     logic [2:0]        window_count;
     logic [SEQ_BITS-1:0] window_seq;
 
@@ -237,17 +309,29 @@ module survivor_queue #(
         end
     end
 
+    for (genvar slot = 0; slot < WINDOW; slot++) begin : g_window_below
+        assign window_below[slot] = window_entry[slot][32:17] <= limit_key;
+    end
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            checked_seq <= '0;
+        end else begin
+            checked_seq <= limit_seq;
+        end
+    end
+
     // Drop stale entries of the list's own node, stopping at an end marker
     logic              seq_match;
     logic [WINDOW-1:0] stale;
     logic [WINDOW-1:0] stale_run;
     logic [WINDOW:0]   drop_at;
 
-    assign seq_match = threshold_seq == window_seq;
+    assign seq_match = checked_seq == window_seq;
 
     for (genvar slot = 0; slot < WINDOW; slot++) begin : g_stale
         assign stale[slot] = window_valid[slot] & ~window_end[slot] & seq_match
-                           & (window_entry[slot][32:17] <= threshold_key);
+                           & window_low[slot];
     end
 
     assign stale_run[0] = stale[0];
@@ -318,6 +402,7 @@ module survivor_queue #(
     logic [WINDOW:0]         count_is;
     logic [2 * WINDOW - 1:0] merged_valid;
     logic [2 * WINDOW - 1:0] merged_end;
+    logic [2 * WINDOW - 1:0] merged_below;
     logic [32:0]             merged_entry [2 * WINDOW];
 
     assign count_is[0] = ~window_valid[0];
@@ -331,15 +416,18 @@ module survivor_queue #(
         for (int slot = 0; slot < 2 * WINDOW; slot++) begin
             merged_entry[slot] = '0;
             merged_end[slot] = 1'b0;
+            merged_below[slot] = 1'b0;
             merged_valid[slot] = 1'b0;
             for (int count = 0; count <= WINDOW; count++) begin
                 if (slot < count) begin
                     merged_entry[slot] = merged_entry[slot] | ({33{count_is[count]}} & window_entry[slot % WINDOW]);
                     merged_end[slot] = merged_end[slot] | (count_is[count] & window_end[slot % WINDOW]);
+                    merged_below[slot] = merged_below[slot] | (count_is[count] & window_below[slot % WINDOW]);
                     merged_valid[slot] = merged_valid[slot] | count_is[count];
                 end else if (slot < count + WINDOW) begin
                     merged_entry[slot] = merged_entry[slot] | ({33{count_is[count]}} & buffer_out[(slot - count) % WINDOW]);
                     merged_end[slot] = merged_end[slot] | (count_is[count] & buffer_out_end[(slot - count) % WINDOW]);
+                    merged_below[slot] = merged_below[slot] | (count_is[count] & buffer_out_below[(slot - count) % WINDOW]);
                     merged_valid[slot] = merged_valid[slot] | (count_is[count] & (3'(slot - count) < buffered));
                 end
             end
@@ -350,15 +438,18 @@ module survivor_queue #(
     for (genvar slot = 0; slot < WINDOW; slot++) begin : g_window
         logic [32:0] next_entry;
         logic        next_end;
+        logic        next_below;
         logic        next_valid;
 
         always_comb begin
             next_entry = '0;
             next_end = 1'b0;
+            next_below = 1'b0;
             next_valid = 1'b0;
             for (int shift = 0; shift <= WINDOW; shift++) begin
                 next_entry = next_entry | ({33{consume_at[shift]}} & merged_entry[slot + shift]);
                 next_end = next_end | (consume_at[shift] & merged_end[slot + shift]);
+                next_below = next_below | (consume_at[shift] & merged_below[slot + shift]);
                 next_valid = next_valid | (consume_at[shift] & merged_valid[slot + shift]);
             end
         end
@@ -366,6 +457,7 @@ module survivor_queue #(
         always_ff @(posedge clk) begin
             window_entry[slot] <= next_entry;
             window_end[slot] <= next_end;
+            window_low[slot] <= next_below;
         end
 
         always_ff @(posedge clk) begin
