@@ -446,6 +446,8 @@ module logit_proc #(
         .core_reset       (core_reset),
         .test_enable      (scan_en),
         .beat_valid       (beat_valid),
+        .beat_mask        (beat_mask),
+        .beat_last        (beat_last),
         .port_ready       (s_logit_tready),
         .almost_full      (queue_almost_full),
         .push_valid       (push_valid),

@@ -9,6 +9,8 @@ module survivor_queue #(
     input  logic                test_enable,
 
     input  logic                beat_valid,
+    input  logic [7:0]          beat_mask,
+    input  logic                beat_last,
     input  logic                port_ready,
     output logic                almost_full,
 
@@ -43,19 +45,54 @@ module survivor_queue #(
     // A beat brings at most eight survivors and an end marker
     localparam int BEAT_ENTRIES = 9;
 
+    // Claims of the beats between beat_valid and the push, about eight, with
+    // room for a longer pipeline
+    localparam int CLAIMS = 16;
+
     logic [ADDR_BITS:0] write_pointer;
     logic [ADDR_BITS:0] stored_pointer;
     logic [ADDR_BITS:0] read_pointer;
     logic [2:0]         fill;
 
-    // Reserve nine entries for each beat from the cycle that it appears on
-    // beat_valid, and return the unused ones once its survivors are counted
+    // Reserve entries for each beat from the cycle that it appears on
+    // beat_valid, one for each unmasked lane and one for an end marker, and
+    // return the unused ones once its survivors are counted. Beats leave the
+    // pipeline in order, so each claim waits in a small queue until then.
+    logic [3:0] beat_entries;
+
+    always_comb begin
+        beat_entries = 4'(beat_last);
+        for (int lane = 0; lane < 8; lane++) begin
+            beat_entries = beat_entries + 4'(~beat_mask[lane]);
+        end
+    end
+
+    logic [3:0]                claim [CLAIMS];
+    logic [$clog2(CLAIMS)-1:0] claim_tail;
+    logic [$clog2(CLAIMS)-1:0] claim_head;
+
+    always_ff @(posedge clk) begin
+        if (beat_valid) begin
+            claim[claim_tail] <= beat_entries;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            claim_tail <= '0;
+            claim_head <= '0;
+        end else begin
+            claim_tail <= claim_tail + $clog2(CLAIMS)'(beat_valid);
+            claim_head <= claim_head + $clog2(CLAIMS)'(push_valid);
+        end
+    end
+
     logic [ADDR_BITS:0] reserved;
     logic [ADDR_BITS:0] beat_claim;
     logic [ADDR_BITS:0] push_return;
 
-    assign beat_claim = beat_valid ? (ADDR_BITS + 1)'(BEAT_ENTRIES) : '0;
-    assign push_return = push_valid ? (ADDR_BITS + 1)'(BEAT_ENTRIES) - (ADDR_BITS + 1)'(push_count) : '0;
+    assign beat_claim = beat_valid ? (ADDR_BITS + 1)'(beat_entries) : '0;
+    assign push_return = push_valid ? (ADDR_BITS + 1)'(claim[claim_head]) - (ADDR_BITS + 1)'(push_count) : '0;
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
@@ -66,9 +103,9 @@ module survivor_queue #(
     end
 
     // Raise the flag unless the beat on beat_valid, the beat that the port
-    // can take now and one more beat all fit. The flag is not registered: the
-    // ingress registers it into its ready flop, which then decides exactly
-    // that one more beat.
+    // can take now and one more beat all fit, at nine entries each. The flag
+    // is not registered: the ingress registers it into its ready flop, which
+    // then decides exactly that one more beat.
     logic [1:0] unreserved;
 
     assign unreserved = 2'(beat_valid) + 2'(port_ready);
