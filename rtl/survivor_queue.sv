@@ -39,7 +39,6 @@ module survivor_queue #(
     localparam int ROWS = DEPTH / BANKS;
     localparam int ROW_BITS = ADDR_BITS - 4;
     localparam int GROUP_ENTRIES = DEPTH / GROUPS;
-    localparam int GROUP_BITS = ADDR_BITS - 2;
     localparam int WINDOW = 4;
 
     // A beat brings at most eight survivors and an end marker
@@ -69,7 +68,8 @@ module survivor_queue #(
 
     logic [3:0]                claim [CLAIMS];
     logic [$clog2(CLAIMS)-1:0] claim_tail;
-    logic [$clog2(CLAIMS)-1:0] claim_head;
+    logic [CLAIMS-1:0]         claim_turn;
+    logic [3:0]                claimed;
 
     always_ff @(posedge clk) begin
         if (beat_valid) begin
@@ -80,10 +80,10 @@ module survivor_queue #(
     always_ff @(posedge clk) begin
         if (core_reset) begin
             claim_tail <= '0;
-            claim_head <= '0;
+            claim_turn <= CLAIMS'(1);
         end else begin
             claim_tail <= claim_tail + $clog2(CLAIMS)'(beat_valid);
-            claim_head <= claim_head + $clog2(CLAIMS)'(push_valid);
+            claim_turn <= push_valid ? {claim_turn[CLAIMS-2:0], claim_turn[CLAIMS-1]} : claim_turn;
         end
     end
 
@@ -92,7 +92,14 @@ module survivor_queue #(
     logic [ADDR_BITS:0] push_return;
 
     assign beat_claim = beat_valid ? (ADDR_BITS + 1)'(beat_entries) : '0;
-    assign push_return = push_valid ? (ADDR_BITS + 1)'(claim[claim_head]) - (ADDR_BITS + 1)'(push_count) : '0;
+    always_comb begin
+        claimed = '0;
+        for (int entry = 0; entry < CLAIMS; entry++) begin
+            claimed = claimed | ({4{claim_turn[entry]}} & claim[entry]);
+        end
+    end
+
+    assign push_return = push_valid ? (ADDR_BITS + 1)'(claimed) - (ADDR_BITS + 1)'(push_count) : '0;
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
@@ -216,8 +223,8 @@ module survivor_queue #(
     assign available = (stored > (ADDR_BITS + 1)'(WINDOW)) ? 3'(WINDOW) : 3'(stored);
 
     for (genvar group = 0; group < GROUPS; group++) begin : g_read
-        logic [GROUP_BITS-1:0] group_pointer;
-        logic [1:0]            position;
+        logic [ADDR_BITS-3:0] group_pointer;
+        logic [1:0]           position;
 
         assign position = 2'(group) - read_pointer[1:0];
 
@@ -233,7 +240,7 @@ module survivor_queue #(
             group_out[group] = '0;
             for (int entry = 0; entry < GROUP_ENTRIES; entry++) begin
                 group_out[group] = group_out[group]
-                                 | ({33{group_pointer == GROUP_BITS'(entry)}} & storage[4 * (entry % 4) + group][entry / 4]);
+                                 | ({33{group_pointer == (ADDR_BITS - 2)'(entry)}} & storage[4 * (entry % 4) + group][entry / 4]);
             end
         end
     end
