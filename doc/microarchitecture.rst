@@ -39,8 +39,9 @@ and callers register ``rdata`` only in the cycle after a read.
 Stage latencies
 ---------------
 
-Each stage is a fixed pipeline. The latencies are localparams of their
-units and the survivor queue's margin is derived from their sum.
+Each stage is a fixed pipeline, and the latencies are localparams of their
+units. The survivor queue's flag does not depend on them, because it
+counts the beats in flight (see ``survivor_queue``).
 
 ============================ ======= =====================================
 Path                         Cycles  Notes
@@ -48,8 +49,8 @@ Path                         Cycles  Notes
 tready flop to ``beat_*``    1       input register
 ``beat_*`` to ``lane_*``     4       bitmap and ancestor row read, compares
 ``lane_*`` to ``scaled_*``   2       ``scale_lane``
-``scaled_*`` to push         2       ``survivor_filter``
-push to ``almost_full``      1       registered in ``survivor_queue``
+``scaled_*`` to push         1       ``survivor_filter``
+push to storage              2       bank write register, then the row
 ``almost_full`` to tready    1       registered in ``logit_ingress``
 ============================ ======= =====================================
 
@@ -151,25 +152,57 @@ result queue read by ``candidate_emit`` with ``result_pop``.
 survivor_filter
 ~~~~~~~~~~~~~~~
 
-Two-stage pipeline. A lane survives when its key is above the effective
-threshold: ``threshold_key`` when ``threshold_seq`` equals the filter's own
-node sequence, else 0. The filter's sequence counts the last beats that it
-has passed. The survivors of a beat are compacted in lane order into
-``push_entries`` (entry ``i`` at bits ``33i+32:33i``: key 32:17, token 16:0,
-token = ``{index, lane}``), with ``push_count`` of them. On a node's last
-beat ``push_end`` adds an end marker after them, with ``push_end_node``.
+One stage. A lane survives when its key is above the effective threshold:
+``threshold_key`` when ``threshold_seq`` equals the filter's own node
+sequence, else 0. The filter's sequence counts the last beats that it has
+passed. The threshold is sampled and then selected for the next beat in
+two registers, so the key used is three cycles old. The stage registers
+the keys, ``push_select`` (bits 7:0 the survivors, bit 8 the end marker on
+a node's last beat), ``push_rank`` (4 bits per lane, the number of selected
+lanes below it, so the end marker's rank is the survivor count),
+``push_count`` (survivors plus the end marker), ``push_index`` and
+``push_end_node``.
 
 survivor_queue
 ~~~~~~~~~~~~~~
 
-``DEPTH`` entries of ``{end, key, token}``; an end marker carries the node
-index in its token field. Takes up to nine writes per cycle. ``almost_full``
-is registered and is 1 when the free entries are fewer than nine times the
-beats that can still arrive after it rises. The head filter drops, up to
-four per cycle, entries at the head whose key is not above
-``threshold_key`` while ``threshold_seq`` equals the sequence of the node at
-the head (end markers popped so far); it never drops an end marker. The
-head is presented on ``head_*`` and leaves on ``head_pop``.
+``DEPTH`` entries of ``{key, token}`` in 16 banks of ``DEPTH / 16`` rows.
+Entry ``i`` lies in bank ``i mod 16``, row ``(i / 16) mod (DEPTH / 16)``.
+An end marker has key 0 and the node index in its token field. Lane ``l``
+of a push goes to bank ``(write pointer + rank) mod 16``, so the
+compaction in lane order and the rotation onto the banks are one
+multiplexer per bank. Each bank registers its data and a write flag, and
+in the next cycle the row named by the bank's own row counter loads
+through its clock gate (``clock_gate`` with ``scan_en`` as test enable).
+No storage flip-flop has a load multiplexer.
+
+The reader uses the write pointer delayed by one cycle, so it never reads
+a row still being written. The four entries from the read pointer lie in
+four different groups of banks (group ``g`` holds the banks ``b`` with
+``b mod 4 = g``), and each group keeps its own pointer, so a read is one
+32-to-1 selection per group. Up to four entries per cycle move into an
+8-entry prefetch buffer, whose slot ``s`` is always loaded from group
+``s mod 4``. A 4-entry window follows it. The head filter drops, up to
+four per cycle, entries at the front of the window whose key is not above
+the threshold of the head's node (``threshold_seq`` equal to the number of
+end markers that have left the head). The threshold is sampled into a
+register and every entry is compared a cycle before the window uses the
+result, so the head filter also sees a threshold three cycles old. It
+never drops an end marker. The head is presented on ``head_*`` and leaves
+on ``head_pop``.
+
+``almost_full`` is combinational from registers and goes to the ingress
+ready flop. The queue keeps a count of reserved entries: a beat on
+``beat_valid`` claims one entry for each unmasked lane and one for a
+possible end marker, the claim waits in a 16-entry claim queue until the
+beat's push, and the entries that the push does not use are then
+returned. Entries leave the count when they are read from the storage.
+The flag is 1 when the count plus nine entries for the beat on
+``beat_valid``, nine for the beat that the port can take in this cycle
+(``s_logit_tready`` high) and nine for one more beat exceeds ``DEPTH``.
+Only that last beat depends on the flag, because the ingress registers
+it into ``s_logit_tready``. The claim queue holds every beat between
+``beat_valid`` and the push, seven cycles in this pipeline.
 
 topk_list
 ~~~~~~~~~

@@ -45,8 +45,8 @@ Stage Unit                                Cycles   Function
 5     ``exp2_lane`` (x8),                 up to 4, exp2 term by table and interpolation, 8-input
       ``sum_accumulator``                 then     adder tree, 48-bit sum with its right shift,
                                           tree     two-entry result queue
-6     ``survivor_filter``,                2, then  threshold compare, compaction in lane order,
-      ``survivor_queue``                  1        9 writes and 1 read per cycle, head filter
+6     ``survivor_filter``,                1, then  threshold compare and survivor ranks, then
+      ``survivor_queue``                  2        9 writes per cycle onto 16 banks, head filter
 7     ``topk_list``                       1 per    K sorted entries, threshold, snapshot entries
                                           item
 8     ``candidate_emit``                  about 81 reciprocal of the sum, weight and probability
@@ -158,44 +158,45 @@ be inserted, one per cycle, while the input covers them in K cycles. The
 backlog at the end of the first K beats is therefore about ``K ln 7.2``
 entries (``ln 7.2 = 1.974``).
 
-The survivor queue holds 128 entries. Its almost-full flag keeps nine
-entries (eight survivors and an end marker) for every beat that can still
-arrive after the flag rises. That is 11 beats, the sum of the stage
-latencies from the ``s_logit_tready`` register to the queue's write and back,
-so the margin is 9 x 11 = 99 entries and the backlog that the queue absorbs
-before the input stops is 128 - 99 = 29 entries. The 29 entries also cover
-the 11 cycles before new survivors arrive after a stall ends, so the list
-does not idle. The input then waits about ``K ln 7.2 - 29`` cycles per node.
-Other bubbles at a node boundary stay under 10 cycles. After the last beat
-of the last node, the last chunk is read (512 cycles), and the output stage
-takes about 81 cycles, most of them in its divider, which gives one quotient
-bit every two cycles, and then sends at most K candidates.
+The survivor queue holds 128 entries. It reserves entries for every beat
+from the cycle after the port takes it: one for each unmasked lane and one
+for a possible end marker, which are returned, less the survivors, once the
+prefilter has counted them. Its almost-full flag comes from registers and
+keeps nine entries free for each of the three beats that the reserved count
+does not yet hold: the beat on ``beat_valid``, the beat that the port can
+take in this cycle and the beat that the flag itself decides through the
+ingress ready flop. While the input runs freely, the seven beats before the
+prefilter hold about 50 reserved entries, and while it is stalled the
+pipeline empties and nearly all 128 entries take survivors. The earlier
+fixed margin of nine entries for each of 11 beats (99) left only 29.
+
+After the last beat of the last node, the last chunk is read (512 cycles),
+and the output stage takes about 81 cycles, most of them in its divider,
+which gives one quotient bit every two cycles, and then sends at most K
+candidates. Other bubbles at a node boundary stay under 10 cycles.
 
 The bench's workload streams three 131,072-token nodes back to back with
 10% of the logits masked, and 393,216 logits must take at most
-393,216 / 7.8 = 50,412 cycles.
+393,216 / 7.8 = 50,412 cycles. The backlog alone does not predict the input
+wait, because survivors that passed a threshold from a list still behind
+the input hold queue space until the head filter drops them, so the depth
+is set from the workload's measured rate.
 
-====================================== ========== ========== ==========
-Quantity (cycles)                      K = 48     K = 64     K = 96
-====================================== ========== ========== ==========
-Fill insertions, K (1 + ln 7.2)        143        190        286
-Backlog, K ln 7.2                      95         126        190
-Input wait per node, backlog - 29      66         97         161
-Per node, 16,384 + wait + 10           16,460     16,491     16,555
-Tail, 512 + 81 + K                     641        657        689
-Three nodes and the tail               50,021     50,130     50,354
-Logits per cycle, 393,216 / total      7.86       7.84       7.81
-Margin to 50,412                       391        282        58
-====================================== ========== ========== ==========
+=================================== ============ ============ ===========
+Queue                               K = 48       K = 96       Queue cells
+=================================== ============ ============ ===========
+128 entries, fixed margin of 99     7.8482       7.7993       35,491
+128 entries, reserved per beat      7.8530       7.8042       20,028
+256 entries, reserved per beat      not run      7.8163       32,032
+=================================== ============ ============ ===========
 
-The estimate meets 7.8 at every K from 48 to 96, with the smallest margin at
-K = 96. The measured figures are 7.8482 at K = 48 and 7.7993 at K = 96
-(run throughput-1), so the estimate is about 0.01 optimistic at K = 96 and
-the requirement is missed there by 0.0007. It counts every queue entry as an insertion, while entries that
-passed a stale threshold also hold queue space until the head filter drops
-them, so the measured figure is the one that counts. The bench reports it
-at the chosen K, and a run of the project's own at K = 48 and K = 96 checks
-both ends of the range.
+The rates are logits per cycle from ``scripts/throughput_k.sh``, and the
+cells are those of the queue synthesized alone at the slow corner. The 256
+entry figure was measured with nine entries reserved per beat, which gave
+0.0025 less than the reservation per unmasked lane at 128 entries. The
+queue keeps 128 entries: it meets 7.8 at both ends of the range of K, and
+the second bank of 128 entries would cost about 12,000 cells for 0.012 at
+K = 96. The margin at K = 96 is 27 cycles of the 50,412.
 
 Sizing parameter K
 ------------------
@@ -221,9 +222,9 @@ Total                              about 50,000
 ================================== ==========
 
 About 12,000 of these are flip-flops. The queue figure was estimated for 64
-entries. The specification's 128 entries of 34 bits add about 2,200
-flip-flops and their write selection, which the first synthesis will show
-and the choice of K then absorbs.
+entries. Synthesized alone, the prefilter takes 1,262 cells and the queue
+with its 128 entries of 33 bits 20,028, of which 5,470 are flip-flops and
+136 clock gates.
 
 Clocks, resets and modes
 ------------------------

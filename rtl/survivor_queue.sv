@@ -44,8 +44,8 @@ module survivor_queue #(
     // A beat brings at most eight survivors and an end marker
     localparam int BEAT_ENTRIES = 9;
 
-    // Claims of the beats between beat_valid and the push, about eight, with
-    // room for a longer pipeline
+    // Claims of the beats between beat_valid and the push, seven in this
+    // pipeline, with room for a longer one
     localparam int CLAIMS = 16;
 
     logic [ADDR_BITS:0] write_pointer;
@@ -92,6 +92,7 @@ module survivor_queue #(
     logic [ADDR_BITS:0] push_return;
 
     assign beat_claim = beat_valid ? (ADDR_BITS + 1)'(beat_entries) : '0;
+
     always_comb begin
         claimed = '0;
         for (int entry = 0; entry < CLAIMS; entry++) begin
