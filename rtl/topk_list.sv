@@ -30,15 +30,13 @@ module topk_list #(
     // bit has to sit in the insertion loop.
     logic [15:0]         list_key   [K];
     logic [16:0]         list_token [K];
-    logic [15:0]         shadow_key   [K];
-    logic [16:0]         shadow_token [K];
     logic                snap_busy;
     logic [SEQ_BITS-1:0] list_seq;
 
-    // Stage the head in local registers. The key and the insert enable are
-    // held in one copy per group of 16 entries, so that each copy drives a
-    // short broadcast. The keep attributes stop synthesis from merging the
-    // copies back into one register.
+    // Stage the head in local registers. The key, the insert flag, the end
+    // flag and the snapshot's busy flag are held in one copy per group of 16
+    // entries, so that each copy drives a short broadcast. The keep
+    // attributes stop synthesis from merging the copies back into one register.
     localparam int GROUP = 16;
     localparam int COPIES = (K + GROUP - 1) / GROUP;
 
@@ -47,7 +45,11 @@ module topk_list #(
     logic [16:0]             stage_token;
     logic [COPIES-1:0][15:0] stage_key;
     logic [COPIES-1:0]       stage_insert;
+    logic [COPIES-1:0]       stage_marker;
+    logic [COPIES-1:0]       group_busy;
     logic                    stage_take;
+    logic                    take_end;
+    logic                    snap_shift;
 
     assign stage_take = ~stage_valid | ~stage_end | ~snap_busy;
     assign head_pop = head_valid & stage_take;
@@ -71,8 +73,10 @@ module topk_list #(
         (* keep *) always_ff @(posedge clk) begin
             if (core_reset) begin
                 stage_insert[copy] <= 1'b0;
+                stage_marker[copy] <= 1'b0;
             end else if (stage_take) begin
                 stage_insert[copy] <= head_valid & ~head_end;
+                stage_marker[copy] <= head_valid & head_end;
             end
         end
 
@@ -81,15 +85,20 @@ module topk_list #(
                 stage_key[copy] <= head_key;
             end
         end
+
+        (* keep *) always_ff @(posedge clk) begin
+            if (core_reset) begin
+                group_busy[copy] <= 1'b0;
+            end else if (take_end) begin
+                group_busy[copy] <= 1'b1;
+            end else if (snap_shift & snap_last) begin
+                group_busy[copy] <= 1'b0;
+            end
+        end
     end
 
-    // Take an end marker when the snapshot is free, and clear the list with
-    // the reset through the same early control
-    logic take_end;
-    logic clear;
-
+    // Take an end marker when the snapshot is free
     assign take_end = stage_valid & stage_end & ~snap_busy;
-    assign clear = take_end | core_reset;
 
     // Compare the head against every entry
     logic [K-1:0] greater;
@@ -99,15 +108,19 @@ module topk_list #(
     end
 
     // Shift below the insertion point
+    // Each entry has its own clock gate, opened when the entry takes the new
+    // item or its upper neighbour, or is cleared. The entry's select then
+    // has two inputs instead of three, which saves about a fifth of the
+    // unit's cells. The clear reaches the gates of a group from that group's
+    // own copy of the end flag and busy flag.
     for (genvar i = 0; i < K; i++) begin : g_entry
         logic        move_down;
-        logic        take_new;
-        logic        keep;
-        logic        keep_key;
+        logic        clear;
         logic [15:0] upper_key;
         logic [16:0] upper_token;
-        logic [15:0] next_key;
-        logic [16:0] next_token;
+        logic        entry_clk;
+        logic [15:0] key;
+        logic [16:0] token;
 
         if (i == 0) begin : g_top
             assign move_down = 1'b0;
@@ -119,21 +132,23 @@ module topk_list #(
             assign upper_token = list_token[i-1];
         end
 
-        assign take_new = greater[i] & ~move_down;
-        assign keep = ~greater[i];
-        assign keep_key = keep & ~clear;
+        assign clear = (stage_marker[i / GROUP] & ~group_busy[i / GROUP]) | core_reset;
 
-        assign next_key = ({16{move_down}} & upper_key)
-                        | ({16{take_new}} & stage_key[i / GROUP])
-                        | ({16{keep_key}} & list_key[i]);
-        assign next_token = ({17{move_down}} & upper_token)
-                          | ({17{take_new}} & stage_token)
-                          | ({17{keep}} & list_token[i]);
+        clock_gate u_entry_gate (
+            .clk        (clk),
+            .enable     (greater[i] | clear),
+            .test_enable(test_enable),
+            .gated_clk  (entry_clk)
+        );
 
-        always_ff @(posedge clk) begin
-            list_key[i] <= next_key;
-            list_token[i] <= next_token;
+        always_ff @(posedge entry_clk) begin
+            key <= ({16{move_down}} & upper_key)
+                 | ({16{~move_down & ~clear}} & stage_key[i / GROUP]);
+            token <= move_down ? upper_token : stage_token;
         end
+
+        assign list_key[i] = key;
+        assign list_token[i] = token;
     end
 
     // Count the nodes taken
@@ -156,37 +171,73 @@ module topk_list #(
         end
     end
 
-    // Gate the snapshot bank
-    logic snap_shift;
-    logic snap_enable;
-    logic snap_clk;
+    // Snapshot
+    // The two front entries shift toward the port. The others are loaded
+    // only at node end and are read into the second front entry through a
+    // one-hot pointer, which costs one gather tree instead of a select in
+    // front of every snapshot flip-flop.
+    logic [15:0]  bank_key   [2:K-1];
+    logic [16:0]  bank_token [2:K-1];
+    logic [15:0]  front_key   [2];
+    logic [16:0]  front_token [2];
+    logic [K-1:2] read_select;
+    logic [15:0]  read_key;
+    logic [16:0]  read_token;
+    logic         snap_clk;
+    logic         bank_clk;
 
     assign snap_shift = snap_busy & snap_ready;
-    assign snap_enable = take_end | snap_shift;
 
     clock_gate u_snap_gate (
         .clk        (clk),
-        .enable     (snap_enable),
+        .enable     (take_end | snap_shift),
         .test_enable(test_enable),
         .gated_clk  (snap_clk)
     );
 
-    // Copy the list or shift toward the output
-    for (genvar i = 0; i < K; i++) begin : g_shadow
-        logic [15:0] lower_key;
-        logic [16:0] lower_token;
+    clock_gate u_bank_gate (
+        .clk        (clk),
+        .enable     (take_end),
+        .test_enable(test_enable),
+        .gated_clk  (bank_clk)
+    );
 
-        if (i == K - 1) begin : g_bottom
-            assign lower_key = '0;
-            assign lower_token = '0;
-        end else begin : g_upper
-            assign lower_key = shadow_key[i+1];
-            assign lower_token = shadow_token[i+1];
+    // Copy the list into the bank beside it
+    // The bank holds each bit inverted. The flip-flops have only an inverting
+    // output, so a plain copy would need an inverter in front of every bank bit.
+    for (genvar i = 2; i < K; i++) begin : g_bank
+        always_ff @(posedge bank_clk) begin
+            bank_key[i] <= ~list_key[i];
+            bank_token[i] <= ~list_token[i];
         end
+    end
 
-        always_ff @(posedge snap_clk) begin
-            shadow_key[i] <= take_end ? list_key[i] : lower_key;
-            shadow_token[i] <= take_end ? list_token[i] : lower_token;
+    // Gather the entry under the pointer
+    always_comb begin
+        read_key = '0;
+        read_token = '0;
+        for (int i = 2; i < K; i++) begin
+            read_key = read_key | ({16{read_select[i]}} & ~bank_key[i]);
+            read_token = read_token | ({17{read_select[i]}} & ~bank_token[i]);
+        end
+    end
+
+    // Step the pointer and the front entries
+    // The pointer runs off the bottom after entry K-1. The second front
+    // entry then reads 0, which marks the first one as the node's last.
+    always_ff @(posedge snap_clk) begin
+        if (take_end) begin
+            read_select <= (K-2)'(1);
+            front_key[0] <= list_key[0];
+            front_token[0] <= list_token[0];
+            front_key[1] <= list_key[1];
+            front_token[1] <= list_token[1];
+        end else begin
+            read_select <= read_select << 1;
+            front_key[0] <= front_key[1];
+            front_token[0] <= front_token[1];
+            front_key[1] <= read_key;
+            front_token[1] <= read_token;
         end
     end
 
@@ -202,9 +253,9 @@ module topk_list #(
     end
 
     assign snap_valid = snap_busy;
-    assign snap_entry = |shadow_key[0];
-    assign snap_key = shadow_key[0];
-    assign snap_token = shadow_token[0];
-    assign snap_last = ~|shadow_key[1];
+    assign snap_entry = |front_key[0];
+    assign snap_key = front_key[0];
+    assign snap_token = front_token[0];
+    assign snap_last = ~|front_key[1];
 
 endmodule
