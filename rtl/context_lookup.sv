@@ -3,6 +3,7 @@
 module context_lookup (
     input  logic         clk,
     input  logic         core_reset,
+    input  logic         test_enable,
 
     input  logic         beat_valid,
     input  logic [127:0] beat_data,
@@ -58,6 +59,18 @@ module context_lookup (
     logic  stage_valid [1:LATENCY-1];
     beat_t stage_beat [1:LATENCY-1];
 
+    // Pick the ancestor count of the beat's node
+    logic [3:0] beat_count;
+
+    always_comb begin
+        beat_count = '0;
+        for (int node = 0; node < 64; node++) begin
+            if (beat_node == 6'(node)) begin
+                beat_count = descriptor_counts[4*node +: 4];
+            end
+        end
+    end
+
     // Stage 1: register the beat with its ancestor count and read requests.
     // The bitmap word is read at every 16th beat and at the node's first beat.
     always_ff @(posedge clk) begin
@@ -77,7 +90,7 @@ module context_lookup (
         stage_beat[1].index <= beat_index;
         stage_beat[1].first <= beat_first;
         stage_beat[1].last <= beat_last;
-        stage_beat[1].count <= descriptor_counts[4*beat_node +: 4];
+        stage_beat[1].count <= beat_count;
         stage_beat[1].bitmap_read <= beat_valid && (beat_index[3:0] == 4'd0 || beat_first);
         for (int stage = 2; stage < LATENCY; stage++) begin
             stage_beat[stage] <= stage_beat[stage-1];
@@ -116,13 +129,20 @@ module context_lookup (
     logic         host_go;
 
     // Take the request into local registers, since the requester sits far away
-    always_ff @(posedge clk) begin
-        if (host_state == HOST_IDLE) begin
-            host_write <= host_mem_write;
-            host_bitmap <= host_mem_bitmap;
-            host_address <= host_mem_address;
-            host_wdata <= host_mem_wdata;
-        end
+    logic request_clk;
+
+    clock_gate u_request_gate (
+        .clk        (clk),
+        .enable     (host_state == HOST_IDLE),
+        .test_enable(test_enable),
+        .gated_clk  (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+        host_write <= host_mem_write;
+        host_bitmap <= host_mem_bitmap;
+        host_address <= host_mem_address;
+        host_wdata <= host_mem_wdata;
     end
 
     assign host_macro = host_address[11:10];
@@ -138,8 +158,10 @@ module context_lookup (
     logic [3:0]   bitmap_was_read;
 
     for (genvar macro = 0; macro < 4; macro++) begin : g_bitmap
-        logic datapath_here;
-        logic host_here;
+        logic         datapath_here;
+        logic         host_here;
+        logic         word_clk;
+        logic [127:0] word;
 
         assign datapath_here = datapath_bitmap_read && (datapath_macro == 2'(macro));
         assign host_here = host_go && host_bitmap && (host_macro == 2'(macro));
@@ -159,10 +181,20 @@ module context_lookup (
             end else begin
                 bitmap_was_read[macro] <= (datapath_here || host_here) && !(host_here && host_state == HOST_WRITE);
             end
-            if (bitmap_was_read[macro]) begin
-                bitmap_word[macro] <= bitmap_rdata[macro];
-            end
         end
+
+        clock_gate u_word_gate (
+            .clk        (clk),
+            .enable     (bitmap_was_read[macro]),
+            .test_enable(test_enable),
+            .gated_clk  (word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+            word <= bitmap_rdata[macro];
+        end
+
+        assign bitmap_word[macro] = word;
     end
 
     // Ancestor macro. Its rows go to the datapath or to the host, each into its own register.
@@ -171,6 +203,7 @@ module context_lookup (
     logic         host_ancestor_here;
     logic         ancestor_datapath_read;
     logic         ancestor_host_read;
+    logic         ancestor_clk;
 
     assign host_ancestor_here = host_go && !host_bitmap;
 
@@ -191,9 +224,17 @@ module context_lookup (
             ancestor_datapath_read <= datapath_ancestor_read;
             ancestor_host_read <= host_ancestor_here && host_state == HOST_READ;
         end
-        if (ancestor_datapath_read) begin
-            ancestor_row <= ancestor_rdata[254:0];
-        end
+    end
+
+    clock_gate u_ancestor_gate (
+        .clk        (clk),
+        .enable     (ancestor_datapath_read),
+        .test_enable(test_enable),
+        .gated_clk  (ancestor_clk)
+    );
+
+    always_ff @(posedge ancestor_clk) begin
+        ancestor_row <= ancestor_rdata[254:0];
     end
 
     // Host sequence. A request is taken only while no acknowledge is out, since
@@ -206,7 +247,15 @@ module context_lookup (
     // Clear bit 255 of the ancestor row, which holds no ancestor and reads as 0
     assign host_source = host_bitmap ? {128'd0, bitmap_word[host_macro]} : {1'b0, host_row[254:0]};
     assign host_word = host_bitmap ? {1'b0, host_address[1:0]} : host_address[2:0];
-    assign host_segment = host_source[32*host_word +: 32];
+
+    always_comb begin
+        host_segment = '0;
+        for (int word = 0; word < 8; word++) begin
+            if (host_word == 3'(word)) begin
+                host_segment = host_source[32*word +: 32];
+            end
+        end
+    end
 
     // Merge the word through constant slices. Yosys writes a variable
     // part-select on the left side back out with a negative base, and
@@ -257,14 +306,23 @@ module context_lookup (
                 end
             endcase
         end
-        if (ancestor_host_read) begin
-            host_row <= ancestor_rdata;
-        end else if (host_state == HOST_MERGE) begin
-            host_row <= host_merged;
-        end
         if (host_state == HOST_MERGE) begin
             host_mem_rdata <= host_segment;
         end
+    end
+
+    // Load the host row from the ancestor macro or from the merge
+    logic row_clk;
+
+    clock_gate u_row_gate (
+        .clk        (clk),
+        .enable     (ancestor_host_read || host_state == HOST_MERGE),
+        .test_enable(test_enable),
+        .gated_clk  (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+        host_row <= ancestor_host_read ? ancestor_rdata : host_merged;
     end
 
     // Stage 3: bitmap bits of the eight tokens, from the word just read or the one kept
@@ -276,14 +334,26 @@ module context_lookup (
     assign lookup_beat = stage_beat[LATENCY-1];
     assign context_word = lookup_beat.bitmap_read ? bitmap_word[lookup_beat.index[13:12]] : kept_word;
 
-    for (genvar lane = 0; lane < 8; lane++) begin : g_context
-        assign context_bits[lane] = context_word[8*lookup_beat.index[3:0] + lane];
+    always_comb begin
+        context_bits = '0;
+        for (int slot = 0; slot < 16; slot++) begin
+            if (lookup_beat.index[3:0] == 4'(slot)) begin
+                context_bits = context_word[8*slot +: 8];
+            end
+        end
     end
 
-    always_ff @(posedge clk) begin
-        if (stage_valid[LATENCY-1] && lookup_beat.bitmap_read) begin
-            kept_word <= context_word;
-        end
+    logic kept_clk;
+
+    clock_gate u_kept_gate (
+        .clk        (clk),
+        .enable     (stage_valid[LATENCY-1] && lookup_beat.bitmap_read),
+        .test_enable(test_enable),
+        .gated_clk  (kept_clk)
+    );
+
+    always_ff @(posedge kept_clk) begin
+        kept_word <= context_word;
     end
 
     // Compare the tokens with the node's first count ancestors
@@ -326,12 +396,22 @@ module context_lookup (
         lane_index <= lookup_beat.index;
         lane_first <= lookup_beat.first;
         lane_last <= lookup_beat.last;
-        if (stage_valid[LATENCY-1] && lookup_beat.first) begin
-            node_factor_plain <= committed_factor_plain;
-            node_factor_pen_pos <= committed_factor_pen_pos;
-            node_factor_pen_neg <= committed_factor_pen_neg;
-            node_p <= committed_p;
-        end
+    end
+
+    logic factor_clk;
+
+    clock_gate u_factor_gate (
+        .clk        (clk),
+        .enable     (commit_taken),
+        .test_enable(test_enable),
+        .gated_clk  (factor_clk)
+    );
+
+    always_ff @(posedge factor_clk) begin
+        node_factor_plain <= committed_factor_plain;
+        node_factor_pen_pos <= committed_factor_pen_pos;
+        node_factor_pen_neg <= committed_factor_pen_neg;
+        node_p <= committed_p;
     end
 
 endmodule

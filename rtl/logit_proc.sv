@@ -218,6 +218,7 @@ module logit_proc #(
     context_lookup u_context_lookup (
         .clk                     (clk),
         .core_reset              (core_reset),
+        .test_enable             (scan_en),
         .beat_valid              (beat_valid),
         .beat_data               (beat_data),
         .beat_mask               (beat_mask),
