@@ -151,6 +151,28 @@ module chunk_store #(
     logic [COUNT_BITS:0] node_count_sum;
 
     assign node_max_base = beat_first ? 16'd0 : node_max;
+
+    // Take the largest of the three with the compares side by side
+    logic        first_over_second;
+    logic        base_over_first;
+    logic        base_over_second;
+    logic        base_largest;
+    logic [15:0] node_max_next;
+
+    assign first_over_second = beat_max[0] > beat_max[1];
+    assign base_over_first = node_max_base > beat_max[0];
+    assign base_over_second = node_max_base > beat_max[1];
+    assign base_largest = first_over_second ? base_over_first : base_over_second;
+
+    always_comb begin
+        if (base_largest) begin
+            node_max_next = node_max_base;
+        end else if (first_over_second) begin
+            node_max_next = beat_max[0];
+        end else begin
+            node_max_next = beat_max[1];
+        end
+    end
     assign node_count_sum = (beat_first ? '0 : node_count) + (COUNT_BITS + 1)'(beat_count);
 
     always_ff @(posedge clk) begin
@@ -158,7 +180,7 @@ module chunk_store #(
             node_max <= 16'd0;
             node_count <= '0;
         end else if (beat_valid) begin
-            node_max <= larger(node_max_base, larger(beat_max[0], beat_max[1]));
+            node_max <= node_max_next;
             node_count <= (node_count_sum > COUNT_LIMIT) ? COUNT_LIMIT : node_count_sum;
         end
     end
@@ -290,28 +312,70 @@ module chunk_store #(
         aligned_chunk <= reference_chunk;
     end
 
-    logic [8:0]          window_value [2];
-    logic signed [11:0]  window_signed [2];
-    logic signed [11:0]  difference;
-    logic [16:0]         difference_scaled;
-    logic [5:0]          chunk_shift;
+    logic [8:0]  window_value [2];
+    logic [9:0]  current_less_previous;
+    logic [9:0]  previous_less_current;
+    logic [9:0]  value_sum;
+    logic        rise;
+    logic [9:0]  rise_size;
+    logic [5:0]  rise_limit;
+    logic [5:0]  rise_scaled;
+    logic [5:0]  chunk_shift;
 
     for (genvar side = 0; side < 2; side++) begin : g_window
         assign window_value[side] = {aligned_significand[side], 1'b0} >> aligned_shift[side];
-        assign window_signed[side] = aligned_sign[side] ? -$signed({3'd0, window_value[side]})
-                                                             : $signed({3'd0, window_value[side]});
     end
 
-    assign difference = window_signed[0] - window_signed[1];
-    assign difference_scaled = 17'(difference[10:0]) << aligned_level;
+    // Fold the signs into the subtraction, so that no negation sits in
+    // front of it. The rise is the positive difference Rc - Rp in the window.
+    assign current_less_previous = {1'b0, window_value[0]} - {1'b0, window_value[1]};
+    assign previous_less_current = {1'b0, window_value[1]} - {1'b0, window_value[0]};
+    assign value_sum = {1'b0, window_value[0]} + {1'b0, window_value[1]};
 
     always_comb begin
-        if (!aligned_wanted || difference <= 12'sd0) begin
+        case ({aligned_sign[0], aligned_sign[1]})
+            2'b00: begin
+                rise = window_value[0] > window_value[1];
+                rise_size = current_less_previous;
+            end
+            2'b01: begin
+                rise = value_sum != 10'd0;
+                rise_size = value_sum;
+            end
+            2'b11: begin
+                rise = window_value[1] > window_value[0];
+                rise_size = previous_less_current;
+            end
+            default: begin
+                rise = 1'b0;
+                rise_size = value_sum;
+            end
+        endcase
+    end
+
+    // Compare the unscaled rise with 48 / 2^L rounded up, so that the
+    // scaling shift is off the saturation test
+    always_comb begin
+        case (aligned_level)
+            3'd0: rise_limit = 6'd48;
+            3'd1: rise_limit = 6'd24;
+            3'd2: rise_limit = 6'd12;
+            3'd3: rise_limit = 6'd6;
+            3'd4: rise_limit = 6'd3;
+            3'd5: rise_limit = 6'd2;
+            default: rise_limit = 6'd0;
+        endcase
+    end
+
+    assign rise_scaled = rise_size[5:0] << aligned_level;
+
+    always_comb begin
+        if (!aligned_wanted || !rise) begin
             chunk_shift = 6'd0;
-        end else if (aligned_level == 3'd6 || difference_scaled >= 17'd48) begin
+        end else if (rise_size >= {4'd0, rise_limit}) begin
             chunk_shift = 6'd48;
         end else begin
-            chunk_shift = difference_scaled[5:0];
+            chunk_shift = rise_scaled;
         end
     end
 
