@@ -75,7 +75,10 @@ context_lookup
 ~~~~~~~~~~~~~~
 
 Holds the four bitmap macros (``sram_256x128``, BM0 to BM3) and the ancestor
-macro (``sram_64x256``). Token ``t = 8 * index + lane`` is bit ``t[6:0]`` of
+macro (``sram_64x256``). Each macro's output register (one bitmap word per
+bitmap macro, and the ancestor row) loads through its own ``clock_gate`` in the
+cycle after a read, and so do the kept bitmap word, the host row, the host
+request and the node's factors. Token ``t = 8 * index + lane`` is bit ``t[6:0]`` of
 row ``t[14:7]`` of macro ``t[16:15]``. The bitmap is read for a beat whose
 ``index[3:0]`` is 0 or that is the node's first beat; the word is kept for the
 next beats of the same row. The ancestor row of ``beat_node`` is read for a
@@ -175,19 +178,51 @@ topk_list
 ~~~~~~~~~
 
 K entries of ``{key, token}`` in order, an entry being valid when its key
-is not 0. ``head_pop`` takes the queue head into a stage register, which is
-copied once per 16 entries so that each copy drives a local group of
-compares. In the next cycle, with a staged item: an entry is inserted and popped, or an end marker is taken
-and popped if the snapshot is free (the list is copied into the snapshot
+is not 0. ``head_pop`` takes the queue head into a stage register. Its key,
+its end flag and the snapshot's busy flag are copied once per group of 16
+entries, so that each copy drives the compares and clears of its own group.
+The staged key is 0 unless the head is a survivor, whose key is never 0, so
+an end marker or an empty stage wins no compare. In the next cycle, with a
+staged item: an entry is inserted and popped, or an end marker is taken and
+popped if the snapshot is free (the list is copied into the snapshot
 entries beside it in one cycle and cleared, and the list's sequence
 increments), else the head is held. ``threshold_key`` is registered: the
 bottom key when all K entries are valid, else 0. ``threshold_seq`` is the
 list's sequence.
 
+Each entry compares the staged key with its own, strictly greater, and has
+its own ``clock_gate``. The gate opens when the entry's compare is true or
+the list is cleared. The entry then takes its upper neighbour when that
+neighbour's compare is also true, else the staged item when its own compare
+is true, else key 0. Because the list is sorted, every entry below the
+insertion point shifts and every entry above it keeps its value without a
+clock edge. The insertion loop is the path from the staged key or an entry,
+through one compare, to the gate enable of that entry and the select of the
+entry below it. Its length does not depend on K.
+
 The snapshot sends its entries in order on ``snap_*``: ``snap_entry`` is 1
 for a valid entry, ``snap_last`` marks the node's last item. A list with no
 valid entry sends one item with ``snap_entry = 0`` and ``snap_last = 1``.
-An item leaves when ``snap_valid`` and ``snap_ready`` are both 1.
+An item leaves when ``snap_valid`` and ``snap_ready`` are both 1. The first
+two snapshot entries are registers that shift toward ``snap_*``. The other
+K-2 entries form a bank beside their list entries, which loads only at node
+end through one clock gate per group of 16 entries, and a one-hot pointer
+reads them one by one into the second register. The bank stores every bit
+inverted because the library's flip-flops have only an inverting output, so
+a plain copy would need an inverter per bit.
+
+===================== ==========================================================
+Register              Contents
+===================== ==========================================================
+``stage_key``         staged survivor key or 0, one copy per group of 16 entries
+``stage_marker``      staged item is an end marker, one copy per group
+``group_busy``        copy of ``snap_busy`` per group
+``g_entry[i].key``    key of entry ``i`` (0 when empty), on its own gated clock
+``g_entry[i].token``  token of entry ``i``, on the same clock
+``front_key/token``   first two snapshot entries, on the snapshot clock
+``g_bank[i]``         snapshot entry ``i`` (2 to K-1), inverted, loaded at node end
+``read_select``       one-hot pointer into the bank
+===================== ==========================================================
 
 candidate_emit
 ~~~~~~~~~~~~~~

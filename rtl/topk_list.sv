@@ -33,10 +33,12 @@ module topk_list #(
     logic                snap_busy;
     logic [SEQ_BITS-1:0] list_seq;
 
-    // Stage the head in local registers. The key, the insert flag, the end
-    // flag and the snapshot's busy flag are held in one copy per group of 16
-    // entries, so that each copy drives a short broadcast. The keep
-    // attributes stop synthesis from merging the copies back into one register.
+    // Stage the head in local registers. The key, the end flag and the
+    // snapshot's busy flag are held in one copy per group of 16 entries, so
+    // that each copy drives a short broadcast. The keep attributes stop
+    // synthesis from merging the copies back into one register. The staged
+    // key is 0 unless the head is a survivor, whose key is never 0, so the
+    // compares need no insert flag and a cleared entry takes the staged key.
     localparam int GROUP = 16;
     localparam int COPIES = (K + GROUP - 1) / GROUP;
 
@@ -44,7 +46,6 @@ module topk_list #(
     logic                    stage_end;
     logic [16:0]             stage_token;
     logic [COPIES-1:0][15:0] stage_key;
-    logic [COPIES-1:0]       stage_insert;
     logic [COPIES-1:0]       stage_marker;
     logic [COPIES-1:0]       group_busy;
     logic                    stage_take;
@@ -72,17 +73,17 @@ module topk_list #(
     for (genvar copy = 0; copy < COPIES; copy++) begin : g_stage
         (* keep *) always_ff @(posedge clk) begin
             if (core_reset) begin
-                stage_insert[copy] <= 1'b0;
                 stage_marker[copy] <= 1'b0;
             end else if (stage_take) begin
-                stage_insert[copy] <= head_valid & ~head_end;
                 stage_marker[copy] <= head_valid & head_end;
             end
         end
 
         (* keep *) always_ff @(posedge clk) begin
-            if (stage_take) begin
-                stage_key[copy] <= head_key;
+            if (core_reset) begin
+                stage_key[copy] <= '0;
+            end else if (stage_take) begin
+                stage_key[copy] <= (head_valid & ~head_end) ? head_key : '0;
             end
         end
 
@@ -104,15 +105,15 @@ module topk_list #(
     logic [K-1:0] greater;
 
     for (genvar i = 0; i < K; i++) begin : g_compare
-        assign greater[i] = stage_insert[i / GROUP] & (stage_key[i / GROUP] > list_key[i]);
+        assign greater[i] = stage_key[i / GROUP] > list_key[i];
     end
 
     // Shift below the insertion point
     // Each entry has its own clock gate, opened when the entry takes the new
     // item or its upper neighbour, or is cleared. The entry's select then
     // has two inputs instead of three, which saves about a fifth of the
-    // unit's cells. The clear reaches the gates of a group from that group's
-    // own copy of the end flag and busy flag.
+    // unit's cells. The clear reaches only the gates of a group, from that
+    // group's own copy of the end flag and busy flag.
     for (genvar i = 0; i < K; i++) begin : g_entry
         logic        move_down;
         logic        clear;
@@ -143,7 +144,7 @@ module topk_list #(
 
         always_ff @(posedge entry_clk) begin
             key <= ({16{move_down}} & upper_key)
-                 | ({16{~move_down & ~clear}} & stage_key[i / GROUP]);
+                 | ({16{greater[i] & ~move_down}} & stage_key[i / GROUP]);
             token <= move_down ? upper_token : stage_token;
         end
 
@@ -184,7 +185,6 @@ module topk_list #(
     logic [15:0]  read_key;
     logic [16:0]  read_token;
     logic         snap_clk;
-    logic         bank_clk;
 
     assign snap_shift = snap_busy & snap_ready;
 
@@ -195,21 +195,34 @@ module topk_list #(
         .gated_clk  (snap_clk)
     );
 
-    clock_gate u_bank_gate (
-        .clk        (clk),
-        .enable     (take_end),
-        .test_enable(test_enable),
-        .gated_clk  (bank_clk)
-    );
-
     // Copy the list into the bank beside it
-    // The bank holds each bit inverted. The flip-flops have only an inverting
-    // output, so a plain copy would need an inverter in front of every bank bit.
+    // Each group of entries has its own bank clock gate, enabled from the
+    // group's own flags, so that the enable comes early enough for a gate
+    // that sits high in the clock tree. The bank holds each bit inverted.
+    // The flip-flops have only an inverting output, so a plain copy would
+    // need an inverter in front of every bank bit.
+    logic [COPIES-1:0] bank_clk;
+
+    for (genvar copy = 0; copy < COPIES; copy++) begin : g_bank_gate
+        clock_gate u_bank_gate (
+            .clk        (clk),
+            .enable     (stage_marker[copy] & ~group_busy[copy]),
+            .test_enable(test_enable),
+            .gated_clk  (bank_clk[copy])
+        );
+    end
+
     for (genvar i = 2; i < K; i++) begin : g_bank
-        always_ff @(posedge bank_clk) begin
-            bank_key[i] <= ~list_key[i];
-            bank_token[i] <= ~list_token[i];
+        logic [15:0] key_inverted;
+        logic [16:0] token_inverted;
+
+        always_ff @(posedge bank_clk[i / GROUP]) begin
+            key_inverted <= ~list_key[i];
+            token_inverted <= ~list_token[i];
         end
+
+        assign bank_key[i] = key_inverted;
+        assign bank_token[i] = token_inverted;
     end
 
     // Gather the entry under the pointer
@@ -223,10 +236,13 @@ module topk_list #(
     end
 
     // Step the pointer and the front entries
-    // The pointer runs off the bottom after entry K-1. The second front
-    // entry then reads 0, which marks the first one as the node's last.
+    // The snapshot clock runs only on take_end or on a shift, and a shift
+    // needs snap_busy while take_end needs it clear, so snap_busy alone
+    // tells the two apart and take_end stays off these selects. The
+    // pointer runs off the bottom after entry K-1. The second front entry
+    // then reads 0, which marks the first one as the node's last.
     always_ff @(posedge snap_clk) begin
-        if (take_end) begin
+        if (!snap_busy) begin
             read_select <= (K-2)'(1);
             front_key[0] <= list_key[0];
             front_token[0] <= list_token[0];
