@@ -16,6 +16,7 @@ place-2        b4ba973    global placement -        -        -      -         - 
 place-3        7ef6baa    global placement -2,046   -1,424   -      -         -     28,742        notch empty, early check and floorplan check pass
 ci-1           7ef6baa    global placement -1,419   -672     -      -         -     28,240        CI from a clean checkout, 13 passed, 0 failed
 mutants-1      ce32007    RTL mutants      -        -        -      -         -     -             29 of 30 and 17 of 20 caught
+topk-1         b2dd421    unit placement   +79.9    0        -      -         -     2,362         loop only, K = 96 with unit clock tree; 15,049 cells at 48
 ============== ========== ================ ======== ======== ====== ========= ===== ============= ==============================
 
 Synthesis figures are from OpenSTA with ideal clocks and no wire load, and
