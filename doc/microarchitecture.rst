@@ -46,7 +46,7 @@ units and the survivor queue's margin is derived from their sum.
 Path                         Cycles  Notes
 ============================ ======= =====================================
 tready flop to ``beat_*``    1       input register
-``beat_*`` to ``lane_*``     4       bitmap and ancestor row read, compares
+``beat_*`` to ``lane_*``     3       bitmap and ancestor row read, compares
 ``lane_*`` to ``scaled_*``   2       ``scale_lane``
 ``scaled_*`` to push         2       ``survivor_filter``
 push to ``almost_full``      1       registered in ``survivor_queue``
@@ -76,12 +76,14 @@ context_lookup
 
 Holds the four bitmap macros (``sram_256x128``, BM0 to BM3) and the ancestor
 macro (``sram_64x256``). Each macro's output register (one bitmap word per
-bitmap macro, and the ancestor row) loads through its own ``clock_gate`` in the
-cycle after a read, and so do the kept bitmap word, the host row, the host
-request and the node's factors. Token ``t = 8 * index + lane`` is bit ``t[6:0]`` of
-row ``t[14:7]`` of macro ``t[16:15]``. The bitmap is read for a beat whose
-``index[3:0]`` is 0 or that is the node's first beat; the word is kept for the
-next beats of the same row. The ancestor row of ``beat_node`` is read for a
+bitmap macro, and the ancestor row) loads through its own ``clock_gate`` in
+the cycle after a read, and so do the kept bitmap word, the host row, the
+host request and the node's factors. Token ``t = 8 * index + lane`` is bit
+``t[6:0]`` of row ``t[14:7]`` of macro ``t[16:15]``. The macros are read in
+the cycle in which the beat is on ``beat_*``, straight from the ingress
+registers. The bitmap is read for a beat whose ``index[3:0]`` is 0 or that
+is the node's first beat; the word is kept for the next beats of the same
+row. The ancestor row of ``beat_node`` is read for a
 node's first beat and kept for its beats. A lane is penalized when its
 bitmap bit is 1 or its token equals one of the first ``count`` ancestors,
 where ``count`` is ``descriptor_counts[4*node +: 4]``.

@@ -42,7 +42,7 @@ module context_lookup (
     output logic [16:0]  node_p
 );
 
-    localparam int LATENCY = 4;
+    localparam int LATENCY = 3;
 
     // Beat fields carried through the pipeline
     typedef struct packed {
@@ -71,8 +71,20 @@ module context_lookup (
         end
     end
 
-    // Stage 1: register the beat with its ancestor count and read requests.
-    // The bitmap word is read at every 16th beat and at the node's first beat.
+    // Read the macros straight from the ingress registers. The bitmap word
+    // is read at every 16th beat and at the node's first beat, the ancestor
+    // row at the node's first beat.
+    logic [1:0] datapath_macro;
+    logic [7:0] datapath_row;
+    logic       datapath_bitmap_read;
+    logic       datapath_ancestor_read;
+
+    assign datapath_macro = beat_index[13:12];
+    assign datapath_row = beat_index[11:4];
+    assign datapath_bitmap_read = beat_valid && (beat_index[3:0] == 4'd0 || beat_first);
+    assign datapath_ancestor_read = beat_valid && beat_first;
+
+    // Stage 1: register the beat with its ancestor count, while the macros read
     always_ff @(posedge clk) begin
         if (core_reset) begin
             for (int stage = 1; stage < LATENCY; stage++) begin
@@ -91,21 +103,11 @@ module context_lookup (
         stage_beat[1].first <= beat_first;
         stage_beat[1].last <= beat_last;
         stage_beat[1].count <= beat_count;
-        stage_beat[1].bitmap_read <= beat_valid && (beat_index[3:0] == 4'd0 || beat_first);
+        stage_beat[1].bitmap_read <= datapath_bitmap_read;
         for (int stage = 2; stage < LATENCY; stage++) begin
             stage_beat[stage] <= stage_beat[stage-1];
         end
     end
-
-    logic [1:0] datapath_macro;
-    logic [7:0] datapath_row;
-    logic       datapath_bitmap_read;
-    logic       datapath_ancestor_read;
-
-    assign datapath_macro = stage_beat[1].index[13:12];
-    assign datapath_row = stage_beat[1].index[11:4];
-    assign datapath_bitmap_read = stage_valid[1] && stage_beat[1].bitmap_read;
-    assign datapath_ancestor_read = stage_valid[1] && stage_beat[1].first;
 
     // Host access: read the row, merge the word, write the row back
     typedef enum logic [2:0] {
@@ -211,7 +213,7 @@ module context_lookup (
         .clk    (clk),
         .enable (datapath_ancestor_read || host_ancestor_here),
         .write  (host_ancestor_here && host_state == HOST_WRITE),
-        .address(datapath_ancestor_read ? stage_beat[1].node : host_ancestor_row),
+        .address(datapath_ancestor_read ? beat_node : host_ancestor_row),
         .wdata  (host_row),
         .rdata  (ancestor_rdata)
     );
@@ -325,7 +327,7 @@ module context_lookup (
         host_row <= ancestor_host_read ? ancestor_rdata : host_merged;
     end
 
-    // Stage 3: bitmap bits of the eight tokens, from the word just read or the one kept
+    // Stage 2: bitmap bits of the eight tokens, from the word just read or the one kept
     beat_t        lookup_beat;
     logic [127:0] kept_word;
     logic [127:0] context_word;
@@ -378,7 +380,7 @@ module context_lookup (
         end
     end
 
-    // Stage 4: lane outputs, and the node's factors and p taken at its first beat.
+    // Stage 3: lane outputs, and the node's factors and p taken at its first beat.
     // commit_taken is high in the cycle before that edge, so that a commit
     // written at the same edge is seen as not taken.
     assign commit_taken = stage_valid[LATENCY-1] && lookup_beat.first;
