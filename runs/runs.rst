@@ -17,9 +17,18 @@ place-3        7ef6baa    global placement -2,046   -1,424   -      -         - 
 ci-1           7ef6baa    global placement -1,419   -672     -      -         -     28,240        CI from a clean checkout, 13 passed, 0 failed
 mutants-1      ce32007    RTL mutants      -        -        -      -         -     -             29 of 30 and 17 of 20 caught
 topk-1         b2dd421    unit placement   +79.9    0        -      -         -     2,362         loop only, K = 96 with unit clock tree; 15,049 cells at 48
+synth-2        b2dd421    synthesis        +61.2    0        -9.1   -         -     26,779        116,065 cells at K = 48
 ============== ========== ================ ======== ======== ====== ========= ===== ============= ==============================
 
 Synthesis figures are from OpenSTA with ideal clocks and no wire load, and
 those of place-3 from placement parasitics before any repair. The area
 counts the synthesized standard cells and the macros. Runs synth-1 to
 place-3 used the RTL at K = 64; commit b4ba973 sets K = 48.
+
+Run synth-2 is the whole design after the rework of the top-K list,
+context_lookup and chunk_store, with ``make synth`` and
+``flow/scripts/synth_timing.tcl`` in mode func. Its worst setup path is in
+``scale_lane`` (the key stage, 61.2 ps), which has 266.9 ps when the unit
+is synthesized alone, so flat mapping loses about 200 ps there. Its hold
+misses (worst -9.1 ps) are with ideal clocks and were not looked into.
+Mode shift was not timed in that run.
