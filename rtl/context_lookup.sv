@@ -42,7 +42,7 @@ module context_lookup (
     output logic [16:0]  node_p
 );
 
-    localparam int LATENCY = 3;
+    localparam int LATENCY = 4;
 
     // Beat fields carried through the pipeline
     typedef struct packed {
@@ -53,7 +53,6 @@ module context_lookup (
         logic         first;
         logic         last;
         logic [3:0]   count;
-        logic         bitmap_read;
     } beat_t;
 
     logic  stage_valid [1:LATENCY-1];
@@ -71,20 +70,7 @@ module context_lookup (
         end
     end
 
-    // Read the macros straight from the ingress registers. The bitmap word
-    // is read at every 16th beat and at the node's first beat, the ancestor
-    // row at the node's first beat.
-    logic [1:0] datapath_macro;
-    logic [7:0] datapath_row;
-    logic       datapath_bitmap_read;
-    logic       datapath_ancestor_read;
-
-    assign datapath_macro = beat_index[13:12];
-    assign datapath_row = beat_index[11:4];
-    assign datapath_bitmap_read = beat_valid && (beat_index[3:0] == 4'd0 || beat_first);
-    assign datapath_ancestor_read = beat_valid && beat_first;
-
-    // Stage 1: register the beat with its ancestor count, while the macros read
+    // Carry the beat beside the compares
     always_ff @(posedge clk) begin
         if (core_reset) begin
             for (int stage = 1; stage < LATENCY; stage++) begin
@@ -103,11 +89,42 @@ module context_lookup (
         stage_beat[1].first <= beat_first;
         stage_beat[1].last <= beat_last;
         stage_beat[1].count <= beat_count;
-        stage_beat[1].bitmap_read <= datapath_bitmap_read;
         for (int stage = 2; stage < LATENCY; stage++) begin
             stage_beat[stage] <= stage_beat[stage-1];
         end
     end
+
+    // Take the beat's position into request registers beside the bitmap
+    // macros. Only flip-flop outputs travel from the ingress, so the macro
+    // address and enable are decoded next to the macros.
+    logic        request_valid;
+    logic [13:0] request_index;
+    logic        request_first;
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            request_valid <= 1'b0;
+        end else begin
+            request_valid <= beat_valid;
+        end
+        request_index <= beat_index;
+        request_first <= beat_first;
+    end
+
+    // Read the bitmap word at every 16th beat and at the node's first beat
+    logic [1:0] datapath_macro;
+    logic [7:0] datapath_row;
+    logic       datapath_bitmap_read;
+
+    assign datapath_macro = request_index[13:12];
+    assign datapath_row = request_index[11:4];
+    assign datapath_bitmap_read = request_valid && (request_index[3:0] == 4'd0 || request_first);
+
+    // Read the ancestor row at the node's first beat, straight from the
+    // ingress registers
+    logic datapath_ancestor_read;
+
+    assign datapath_ancestor_read = beat_valid && beat_first;
 
     // Host access: read the row, merge the word, write the row back
     typedef enum logic [2:0] {
@@ -127,7 +144,9 @@ module context_lookup (
     logic [1:0]   host_macro;
     logic [7:0]   host_bitmap_row;
     logic [5:0]   host_ancestor_row;
-    logic         host_macro_busy;
+    logic         host_access;
+    logic         host_bitmap_go;
+    logic         host_ancestor_go;
     logic         host_go;
 
     // Take the request into local registers, since the requester sits far away
@@ -150,11 +169,16 @@ module context_lookup (
     assign host_macro = host_address[11:10];
     assign host_bitmap_row = host_address[9:2];
     assign host_ancestor_row = host_address[8:3];
-    assign host_macro_busy = host_bitmap ? (datapath_bitmap_read && datapath_macro == host_macro)
-                                         : datapath_ancestor_read;
-    assign host_go = (host_state == HOST_READ || host_state == HOST_WRITE) && !host_macro_busy;
+    assign host_access = (host_state == HOST_READ || host_state == HOST_WRITE);
 
-    // Bitmap macros, each with its output register
+    // Keep the two go terms apart, so that the bitmap macros see no signal
+    // of the ancestor read and the ancestor macro none of the bitmap requests
+    assign host_bitmap_go = host_access && host_bitmap
+                            && !(datapath_bitmap_read && datapath_macro == host_macro);
+    assign host_ancestor_go = host_access && !host_bitmap && !datapath_ancestor_read;
+    assign host_go = host_bitmap_go || host_ancestor_go;
+
+    // Bitmap macros, each with an output register for the host
     logic [127:0] bitmap_rdata [4];
     logic [127:0] bitmap_word [4];
     logic [3:0]   bitmap_was_read;
@@ -166,7 +190,7 @@ module context_lookup (
         logic [127:0] word;
 
         assign datapath_here = datapath_bitmap_read && (datapath_macro == 2'(macro));
-        assign host_here = host_go && host_bitmap && (host_macro == 2'(macro));
+        assign host_here = host_bitmap_go && (host_macro == 2'(macro));
 
         sram_256x128 u_bitmap_macro (
             .clk    (clk),
@@ -181,7 +205,7 @@ module context_lookup (
             if (core_reset) begin
                 bitmap_was_read[macro] <= 1'b0;
             end else begin
-                bitmap_was_read[macro] <= (datapath_here || host_here) && !(host_here && host_state == HOST_WRITE);
+                bitmap_was_read[macro] <= host_here && host_state == HOST_READ;
             end
         end
 
@@ -207,7 +231,7 @@ module context_lookup (
     logic         ancestor_host_read;
     logic         ancestor_clk;
 
-    assign host_ancestor_here = host_go && !host_bitmap;
+    assign host_ancestor_here = host_ancestor_go;
 
     sram_64x256 u_ancestor_macro (
         .clk    (clk),
@@ -327,19 +351,28 @@ module context_lookup (
         host_row <= ancestor_host_read ? ancestor_rdata : host_merged;
     end
 
-    // Stage 2: bitmap bits of the eight tokens, from the word just read or the one kept
-    beat_t        lookup_beat;
+    // Carry the bitmap read and the slot to the macro outputs
+    logic       lookup_read;
+    logic [1:0] lookup_macro;
+    logic [3:0] lookup_slot;
+
+    always_ff @(posedge clk) begin
+        lookup_read <= datapath_bitmap_read;
+        lookup_macro <= datapath_macro;
+        lookup_slot <= request_index[3:0];
+    end
+
+    // Select the beat's eight bitmap bits from the word just read or the kept one
     logic [127:0] kept_word;
     logic [127:0] context_word;
     logic [7:0]   context_bits;
 
-    assign lookup_beat = stage_beat[LATENCY-1];
-    assign context_word = lookup_beat.bitmap_read ? bitmap_word[lookup_beat.index[13:12]] : kept_word;
+    assign context_word = lookup_read ? bitmap_rdata[lookup_macro] : kept_word;
 
     always_comb begin
         context_bits = '0;
         for (int slot = 0; slot < 16; slot++) begin
-            if (lookup_beat.index[3:0] == 4'(slot)) begin
+            if (lookup_slot == 4'(slot)) begin
                 context_bits = context_word[8*slot +: 8];
             end
         end
@@ -349,40 +382,59 @@ module context_lookup (
 
     clock_gate u_kept_gate (
         .clk        (clk),
-        .enable     (stage_valid[LATENCY-1] && lookup_beat.bitmap_read),
+        .enable     (lookup_read),
         .test_enable(test_enable),
         .gated_clk  (kept_clk)
     );
 
     always_ff @(posedge kept_clk) begin
-        kept_word <= context_word;
+        kept_word <= bitmap_rdata[lookup_macro];
+    end
+
+    // Register the bits beside the macros. They are the only bitmap signals
+    // that travel back to the ingress.
+    logic [7:0] context_flags;
+
+    always_ff @(posedge clk) begin
+        context_flags <= context_bits;
     end
 
     // Compare the tokens with the node's first count ancestors
+    beat_t       compare_beat;
     logic [14:0] ancestor_match;
     logic [2:0]  ancestor_lane [15];
+    logic [7:0]  ancestor_found;
     logic [7:0]  ancestor_hits;
 
+    assign compare_beat = stage_beat[LATENCY-2];
+
     for (genvar ancestor = 0; ancestor < 15; ancestor++) begin : g_ancestor
-        assign ancestor_match[ancestor] = (ancestor_row[17*ancestor+3 +: 14] == lookup_beat.index)
-                                          && (4'(ancestor) < lookup_beat.count);
+        assign ancestor_match[ancestor] = (ancestor_row[17*ancestor+3 +: 14] == compare_beat.index)
+                                          && (4'(ancestor) < compare_beat.count);
         assign ancestor_lane[ancestor] = ancestor_row[17*ancestor +: 3];
     end
 
     always_comb begin
-        ancestor_hits = 8'd0;
+        ancestor_found = 8'd0;
         for (int ancestor = 0; ancestor < 15; ancestor++) begin
             for (int lane = 0; lane < 8; lane++) begin
                 if (ancestor_match[ancestor] && ancestor_lane[ancestor] == 3'(lane)) begin
-                    ancestor_hits[lane] = 1'b1;
+                    ancestor_found[lane] = 1'b1;
                 end
             end
         end
     end
 
-    // Stage 3: lane outputs, and the node's factors and p taken at its first beat.
+    always_ff @(posedge clk) begin
+        ancestor_hits <= ancestor_found;
+    end
+
+    // Lane outputs, and the node's factors and p taken at its first beat.
     // commit_taken is high in the cycle before that edge, so that a commit
     // written at the same edge is seen as not taken.
+    beat_t lookup_beat;
+
+    assign lookup_beat = stage_beat[LATENCY-1];
     assign commit_taken = stage_valid[LATENCY-1] && lookup_beat.first;
 
     always_ff @(posedge clk) begin
@@ -393,7 +445,7 @@ module context_lookup (
         end
         lane_data <= lookup_beat.data;
         lane_mask <= lookup_beat.mask;
-        lane_penalized <= context_bits | ancestor_hits;
+        lane_penalized <= context_flags | ancestor_hits;
         lane_node <= lookup_beat.node;
         lane_index <= lookup_beat.index;
         lane_first <= lookup_beat.first;
