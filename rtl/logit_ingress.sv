@@ -92,7 +92,6 @@ module logit_ingress (
     logic enough_if_idle;
     logic enough_if_middle;
     logic enough_if_last;
-    logic enough;
 
     assign current_opens = (next_index[7:0] == 8'd0);
     assign following_opens = (next_index[7:0] == 8'hFF);
@@ -100,24 +99,32 @@ module logit_ingress (
     assign enough_if_middle = (credits_now >= {2'd0, current_opens} + {2'd0, following_opens});
     assign enough_if_last = (credits_now >= {2'd0, current_opens} + 3'd1);
 
-    // Take TLAST and TVALID of the port into the choice. Only with them can the
-    // credit test stay exact, since the index after a beat is known only from its TLAST.
-    always_comb begin
-        if (!(s_logit_tvalid && s_logit_tready)) begin
-            enough = enough_if_idle;
-        end else if (s_logit_tlast) begin
-            enough = enough_if_last;
-        end else begin
-            enough = enough_if_middle;
-        end
-    end
+    // Prepare the next ready for an idle port and for an accepted beat with
+    // and without TLAST. An accepted beat needs more credit than an idle
+    // port, so each accepted choice implies the idle one.
+    (* keep *) logic busy_if_idle;
+    (* keep *) logic busy_if_accepted;
+    logic            ready_if_idle;
+    logic            ready_if_middle;
+    logic            ready_if_last;
+    logic            ready_if_accepted;
+
+    assign ready_if_idle = !core_reset && !queue_almost_full && enough_if_idle;
+    assign ready_if_middle = ready_if_idle && enough_if_middle;
+    assign ready_if_last = ready_if_idle && enough_if_last;
+    assign ready_if_accepted = ready ? (s_logit_tlast ? ready_if_last : ready_if_middle) : ready_if_idle;
+    assign busy_if_idle = !ready_if_idle;
+    assign busy_if_accepted = !ready_if_accepted;
+
+    // Register the port's ready inverted, so that TVALID meets one AO21
+    // before the flip-flop. The kept nets stop synthesis from folding the
+    // choice back into a deeper tree behind TVALID.
+    logic busy;
 
     always_ff @(posedge clk) begin
-        if (core_reset) begin
-            ready <= 1'b0;
-        end else begin
-            ready <= !queue_almost_full && enough;
-        end
+        busy <= busy_if_idle || (s_logit_tvalid && busy_if_accepted);
     end
+
+    assign ready = !busy;
 
 endmodule
