@@ -104,6 +104,14 @@ module scale_lane #(
     assign product_carry = majority(level1_sum, level1_carry, partial[3]) << 1;
     assign product_low = {1'b0, product_sum[7:0]} + {1'b0, product_carry[7:0]};
 
+    // Add the upper halves with 0, 1 and 2, so that the next stage selects
+    // the carry of the low half and the rounding increment instead of adding
+    logic [7:0] upper_sum [3];
+
+    for (genvar increment = 0; increment < 3; increment++) begin : g_upper
+        assign upper_sum[increment] = product_sum[15:8] + product_carry[15:8] + 8'(increment);
+    end
+
     logic                stage1_valid;
     logic [TAG_BITS-1:0] stage1_tag;
     logic                stage1_sign;
@@ -111,8 +119,7 @@ module scale_lane #(
     logic                stage1_saturated;
     logic                stage1_zero;
     logic [8:0]          stage1_exponent_sum;
-    logic [7:0]          stage1_product_sum;
-    logic [7:0]          stage1_product_carry;
+    logic [7:0]          stage1_upper_sum [3];
     logic [8:0]          stage1_product_low;
 
     always_ff @(posedge clk) begin
@@ -123,8 +130,7 @@ module scale_lane #(
         stage1_saturated <= result_saturated;
         stage1_zero <= result_zero;
         stage1_exponent_sum <= exponent_sum;
-        stage1_product_sum <= product_sum[15:8];
-        stage1_product_carry <= product_carry[15:8];
+        stage1_upper_sum <= upper_sum;
         stage1_product_low <= product_low;
     end
 
@@ -140,29 +146,48 @@ module scale_lane #(
         assign exponent_low[step] = (stage1_exponent_sum <= 9'(127 - step));
     end
 
-    // Finish the product and normalize it to eight bits plus guard and sticky
-    logic [15:0] product;
-    logic [8:0]  upper_sum;
-    logic        product_high;
-    logic [7:0]  significand;
-    logic        guard;
-    logic        sticky;
-    logic        round_up;
-    logic [8:0]  rounded;
-    logic [1:0]  exponent_step;
+    // Select the upper half and its successor by the carry of the low half
+    logic [7:0] low;
+    logic       low_carry;
+    logic [7:0] upper;
+    logic [7:0] upper_next;
+    logic       product_high;
 
-    // Add the upper rows and the carry of the lower half in one adder
-    assign product[7:0] = stage1_product_low[7:0];
-    assign upper_sum = {stage1_product_sum, 1'b1} + {stage1_product_carry, stage1_product_low[8]};
-    assign product[15:8] = upper_sum[8:1];
-    assign product_high = product[15];
-    assign significand = product_high ? product[15:8] : product[14:7];
-    assign guard = product_high ? product[7] : product[6];
-    assign sticky = product_high ? (product[6:0] != 7'd0) : (product[5:0] != 6'd0);
+    assign low = stage1_product_low[7:0];
+    assign low_carry = stage1_product_low[8];
+    assign upper = low_carry ? stage1_upper_sum[1] : stage1_upper_sum[0];
+    assign upper_next = low_carry ? stage1_upper_sum[2] : stage1_upper_sum[1];
+    assign product_high = upper[7];
 
-    // Round to nearest, ties to even
-    assign round_up = guard && (sticky || significand[0]);
-    assign rounded = {1'b0, significand} + {8'd0, round_up};
+    // Round to nearest, ties to even, for a product in [2, 4): the significand
+    // is upper, the guard low[7]
+    logic       round_up_high;
+    logic [8:0] rounded_high;
+
+    assign round_up_high = low[7] && (low[6:0] != 7'd0 || upper[0]);
+    assign rounded_high = round_up_high ? {&upper, upper_next} : {1'b0, upper};
+
+    // Round the same way for a product in [1, 2): the significand is
+    // {upper[6:0], low[7]}, the guard low[6]
+    logic       round_up_low;
+    logic [8:0] rounded_low;
+
+    assign round_up_low = low[6] && (low[5:0] != 6'd0 || low[7]);
+
+    always_comb begin
+        if (!round_up_low) begin
+            rounded_low = {1'b0, upper[6:0], low[7]};
+        end else if (!low[7]) begin
+            rounded_low = {1'b0, upper[6:0], 1'b1};
+        end else begin
+            rounded_low = {&upper[6:0], upper_next[6:0], 1'b0};
+        end
+    end
+
+    logic [8:0] rounded;
+    logic [1:0] exponent_step;
+
+    assign rounded = product_high ? rounded_high : rounded_low;
     assign exponent_step = {1'b0, product_high} + {1'b0, rounded[8]};
 
     // Apply the special cases and the range of the format
