@@ -46,7 +46,7 @@ units and the survivor queue's margin is derived from their sum.
 Path                         Cycles  Notes
 ============================ ======= =====================================
 tready flop to ``beat_*``    1       input register
-``beat_*`` to ``lane_*``     3       bitmap and ancestor row read, compares
+``beat_*`` to ``lane_*``     4       bitmap request, read and bit select, ancestor compares
 ``lane_*`` to ``scaled_*``   2       ``scale_lane``
 ``scaled_*`` to push         2       ``survivor_filter``
 push to ``almost_full``      1       registered in ``survivor_queue``
@@ -71,22 +71,60 @@ chunk ring), a quarter credit is left. Credits start at 4 after reset, a
 beat that opens a quarter takes one, and each ``quarter_free`` pulse (at most
 one per cycle) returns one.
 
+The flip-flop holds the inverse of ready (``busy``). Its next value is
+prepared for an idle port and for an accepted beat (with TLAST selecting
+between two credit tests) on two kept nets, and ``s_logit_tvalid`` meets
+them in one AO21 gate. This works because an accepted beat never needs
+less credit than an idle port, so the accepted choice implies the idle one.
+
 context_lookup
 ~~~~~~~~~~~~~~
 
 Holds the four bitmap macros (``sram_256x128``, BM0 to BM3) and the ancestor
-macro (``sram_64x256``). Each macro's output register (one bitmap word per
-bitmap macro, and the ancestor row) loads through its own ``clock_gate`` in
-the cycle after a read, and so do the kept bitmap word, the host row, the
-host request and the node's factors. Token ``t = 8 * index + lane`` is bit
-``t[6:0]`` of row ``t[14:7]`` of macro ``t[16:15]``. The macros are read in
-the cycle in which the beat is on ``beat_*``, straight from the ingress
-registers. The bitmap is read for a beat whose ``index[3:0]`` is 0 or that
-is the node's first beat; the word is kept for the next beats of the same
-row. The ancestor row of ``beat_node`` is read for a
-node's first beat and kept for its beats. A lane is penalized when its
-bitmap bit is 1 or its token equals one of the first ``count`` ancestors,
-where ``count`` is ``descriptor_counts[4*node +: 4]``.
+macro (``sram_64x256``). Token ``t = 8 * index + lane`` is bit ``t[6:0]`` of
+row ``t[14:7]`` of macro ``t[16:15]``. A lane is penalized when its bitmap
+bit is 1 or its token equals one of the first ``count`` ancestors, where
+``count`` is ``descriptor_counts[4*node +: 4]``, read again for every beat.
+
+The unit is split between the ingress in the west strip and the bitmap
+macros at the east end of the south-east leg, about 250 um apart. Every
+signal that crosses between them leaves a flip-flop and arrives at a
+flip-flop or a macro pin, with at most one gate on the way, so the wire can
+take most of the cycle. The same holds for the ancestor macro in the
+north-west corner. The beat's own fields stay in the west and move through
+``stage_beat`` beside the compares.
+
+============ ============================================= ===================
+Cycle        Bitmap side (south-east channels)             West side
+============ ============================================= ===================
+0            beat on ``beat_*``                            ancestor read
+1            request registers, bitmap read, count select  ancestor row loaded
+2            eight bits selected into ``context_flags``    8 x 15 compares into ``ancestor_hits``
+3                                                          ``lane_penalized`` = ``context_flags`` OR ``ancestor_hits``
+============ ============================================= ===================
+
+The request registers (``request_valid``, ``request_index``,
+``request_first``) take the beat's position from the ingress registers and
+are placed beside the bitmap macros. The bitmap is read for a beat whose
+``index[3:0]`` is 0 or that is the node's first beat. In the cycle after a
+read, the eight bits of the beat are selected straight from that macro's
+output and the whole word is loaded into ``kept_word`` for the next beats
+of the same row. The same request registers select the node's count from
+the descriptor table and register it as one enable bit per ancestor
+(``ancestor_enable``). Only the eight bits of ``context_flags`` and the 15
+enables travel back west, and each meets one gate there.
+
+The ancestor row of ``beat_node`` is read at a node's first beat, with the
+address and enable taken straight from the ingress registers through one
+gate. The row register ``ancestor_row`` loads from the macro output with no
+logic between, in the cycle after the read, and is kept for the node's
+beats. It is meant to be placed beside the compares in the west strip
+rather than within 20 um of the macro, because the compares that it feeds
+are too deep to share a cycle with the wire.
+
+The macros' output registers for the host (one bitmap word per bitmap
+macro, and ``host_row``), ``kept_word``, ``ancestor_row``, the host request
+and the node's factors each load through their own ``clock_gate``.
 
 ``node_factor_*`` and ``node_p`` are loaded from the committed set when a
 node's first beat leaves the unit (``lane_first``), are valid with every
@@ -108,7 +146,10 @@ scale_lane
 
 Two-stage pipeline. Selects the factor, multiplies with round to nearest
 even, applies the special cases and the mask, and gives the scaled BF16 and
-its key as the specification defines. ``in_tag`` is delayed alongside
+its key as the specification defines. The first stage reduces the partial
+products to two rows, adds the low halves, and adds the high halves twice,
+with and without a carry in. The second stage selects the high half by the
+low carry, then normalizes, rounds and maps to the key. ``in_tag`` is delayed alongside
 (``TAG_BITS`` wide); only lane 0 carries the beat's tag.
 
 chunk_store

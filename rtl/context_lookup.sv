@@ -52,23 +52,10 @@ module context_lookup (
         logic [13:0]  index;
         logic         first;
         logic         last;
-        logic [3:0]   count;
     } beat_t;
 
     logic  stage_valid [1:LATENCY-1];
     beat_t stage_beat [1:LATENCY-1];
-
-    // Pick the ancestor count of the beat's node
-    logic [3:0] beat_count;
-
-    always_comb begin
-        beat_count = '0;
-        for (int node = 0; node < 64; node++) begin
-            if (beat_node == 6'(node)) begin
-                beat_count = descriptor_counts[4*node +: 4];
-            end
-        end
-    end
 
     // Carry the beat beside the compares
     always_ff @(posedge clk) begin
@@ -88,7 +75,6 @@ module context_lookup (
         stage_beat[1].index <= beat_index;
         stage_beat[1].first <= beat_first;
         stage_beat[1].last <= beat_last;
-        stage_beat[1].count <= beat_count;
         for (int stage = 2; stage < LATENCY; stage++) begin
             stage_beat[stage] <= stage_beat[stage-1];
         end
@@ -100,6 +86,7 @@ module context_lookup (
     logic        request_valid;
     logic [13:0] request_index;
     logic        request_first;
+    logic [5:0]  request_node;
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
@@ -109,6 +96,28 @@ module context_lookup (
         end
         request_index <= beat_index;
         request_first <= beat_first;
+        request_node <= beat_node;
+    end
+
+    // Pick the ancestor count of the beat's node beside the descriptor table,
+    // and send it west as one enable per ancestor, so that the compares take
+    // it through a single AND
+    logic [3:0]  request_count;
+    logic [14:0] ancestor_enable;
+
+    always_comb begin
+        request_count = '0;
+        for (int node = 0; node < 64; node++) begin
+            if (request_node == 6'(node)) begin
+                request_count = descriptor_counts[4*node +: 4];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int ancestor = 0; ancestor < 15; ancestor++) begin
+            ancestor_enable[ancestor] <= (4'(ancestor) < request_count);
+        end
     end
 
     // Read the bitmap word at every 16th beat and at the node's first beat
@@ -400,17 +409,17 @@ module context_lookup (
     end
 
     // Compare the tokens with the node's first count ancestors
-    beat_t       compare_beat;
+    logic [13:0] compare_index;
     logic [14:0] ancestor_match;
     logic [2:0]  ancestor_lane [15];
     logic [7:0]  ancestor_found;
     logic [7:0]  ancestor_hits;
 
-    assign compare_beat = stage_beat[LATENCY-2];
+    assign compare_index = stage_beat[LATENCY-2].index;
 
     for (genvar ancestor = 0; ancestor < 15; ancestor++) begin : g_ancestor
-        assign ancestor_match[ancestor] = (ancestor_row[17*ancestor+3 +: 14] == compare_beat.index)
-                                          && (4'(ancestor) < compare_beat.count);
+        assign ancestor_match[ancestor] = (ancestor_row[17*ancestor+3 +: 14] == compare_index)
+                                          && ancestor_enable[ancestor];
         assign ancestor_lane[ancestor] = ancestor_row[17*ancestor +: 3];
     end
 
