@@ -122,6 +122,9 @@ beats. It is meant to be placed beside the compares in the west strip
 rather than within 20 um of the macro, because the compares that it feeds
 are too deep to share a cycle with the wire.
 
+The lane stage also registers ``lane_triple``, three times each logit's
+significand (subnormals as zero), for the first stage of the scale lanes.
+
 The macros' output registers for the host (one bitmap word per bitmap
 macro, and ``host_row``), ``kept_word``, ``ancestor_row``, the host request
 and the node's factors each load through their own ``clock_gate``.
@@ -146,10 +149,14 @@ scale_lane
 
 Two-stage pipeline. Selects the factor, multiplies with round to nearest
 even, applies the special cases and the mask, and gives the scaled BF16 and
-its key as the specification defines. The first stage reduces the partial
-products to two rows, adds the low halves, and adds the high halves twice,
-with and without a carry in. The second stage selects the high half by the
-low carry, then normalizes, rounds and maps to the key. ``in_tag`` is delayed alongside
+its key as the specification defines. Three times the logit's significand
+comes with the beat from ``context_lookup`` (``lane_triple``, 10 bits per
+lane), so the first stage starts with the factor select. It reduces the
+partial products to two rows, adds the low halves, adds the high halves
+with 0, 1 and 2, and keeps the sum and its successor for the low carry,
+with the flags that tell whether they are all ones. The second stage
+rounds by selecting between them, then applies the special cases and maps
+to the key. ``in_tag`` is delayed alongside
 (``TAG_BITS`` wide); only lane 0 carries the beat's tag.
 
 chunk_store

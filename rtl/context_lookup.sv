@@ -30,6 +30,7 @@ module context_lookup (
 
     output logic         lane_valid,
     output logic [127:0] lane_data,
+    output logic [79:0]  lane_triple,
     output logic [7:0]   lane_mask,
     output logic [7:0]   lane_penalized,
     output logic [5:0]   lane_node,
@@ -446,6 +447,19 @@ module context_lookup (
     assign lookup_beat = stage_beat[LATENCY-1];
     assign commit_taken = stage_valid[LATENCY-1] && lookup_beat.first;
 
+    // Give the scale lanes three times each logit's significand (subnormals
+    // as zero), which this stage has time for and their first stage has not
+    logic [79:0] beat_triple;
+
+    always_comb begin
+        for (int lane = 0; lane < 8; lane++) begin
+            logic [7:0] significand;
+
+            significand = {lookup_beat.data[16*lane+7 +: 8] != 8'd0, lookup_beat.data[16*lane +: 7]};
+            beat_triple[10*lane +: 10] = {2'd0, significand} + {1'b0, significand, 1'b0};
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (core_reset) begin
             lane_valid <= 1'b0;
@@ -453,6 +467,7 @@ module context_lookup (
             lane_valid <= stage_valid[LATENCY-1];
         end
         lane_data <= lookup_beat.data;
+        lane_triple <= beat_triple;
         lane_mask <= lookup_beat.mask;
         lane_penalized <= context_flags | ancestor_hits;
         lane_node <= lookup_beat.node;

@@ -204,6 +204,7 @@ module logit_proc #(
     // Stage 2: context bitmap and ancestors
     logic         lane_valid;
     logic [127:0] lane_data;
+    logic [79:0]  lane_triple;
     logic [7:0]   lane_mask;
     logic [7:0]   lane_penalized;
     logic [5:0]   lane_node;
@@ -241,6 +242,7 @@ module logit_proc #(
         .host_mem_rdata          (host_mem_rdata),
         .lane_valid              (lane_valid),
         .lane_data               (lane_data),
+        .lane_triple             (lane_triple),
         .lane_mask               (lane_mask),
         .lane_penalized          (lane_penalized),
         .lane_node               (lane_node),
@@ -282,6 +284,7 @@ module logit_proc #(
             .in_valid      (lane_valid),
             .in_tag        (lane == 0 ? lane_tag : '0),
             .logit         (lane_data[16*lane +: 16]),
+            .logit_triple  (lane_triple[10*lane +: 10]),
             .masked        (lane_mask[lane]),
             .penalized     (lane_penalized[lane]),
             .factor_plain  (node_factor_plain),

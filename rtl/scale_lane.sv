@@ -7,6 +7,7 @@ module scale_lane #(
     input  logic                in_valid,
     input  logic [TAG_BITS-1:0] in_tag,
     input  logic [15:0]         logit,
+    input  logic [9:0]          logit_triple,
     input  logic                masked,
     input  logic                penalized,
     input  logic [15:0]         factor_plain,
@@ -69,12 +70,8 @@ module scale_lane #(
 
     assign exponent_sum = {1'b0, logit[14:7]} + {1'b0, factor[14:7]};
 
-    // Multiply the significands in radix 4, taking 3x the logit's from an adder
-    // that runs beside the factor select
-    logic [9:0]  logit_triple;
+    // Multiply the significands in radix 4, with 3x the logit's from the lookup
     logic [15:0] partial [4];
-
-    assign logit_triple = {2'd0, logit_significand} + {1'b0, logit_significand, 1'b0};
 
     for (genvar digit = 0; digit < 4; digit++) begin : g_partial
         logic [9:0] multiple;
@@ -104,13 +101,19 @@ module scale_lane #(
     assign product_carry = majority(level1_sum, level1_carry, partial[3]) << 1;
     assign product_low = {1'b0, product_sum[7:0]} + {1'b0, product_carry[7:0]};
 
-    // Add the upper halves with 0, 1 and 2, so that the next stage selects
-    // the carry of the low half and the rounding increment instead of adding
+    // Add the upper halves with 0, 1 and 2, and take the sum and its
+    // successor by the carry of the low half, so that the next stage rounds
+    // by selecting instead of adding
     logic [7:0] upper_sum [3];
+    logic [7:0] upper;
+    logic [7:0] upper_next;
 
     for (genvar increment = 0; increment < 3; increment++) begin : g_upper
         assign upper_sum[increment] = product_sum[15:8] + product_carry[15:8] + 8'(increment);
     end
+
+    assign upper = product_low[8] ? upper_sum[1] : upper_sum[0];
+    assign upper_next = product_low[8] ? upper_sum[2] : upper_sum[1];
 
     logic                stage1_valid;
     logic [TAG_BITS-1:0] stage1_tag;
@@ -119,8 +122,11 @@ module scale_lane #(
     logic                stage1_saturated;
     logic                stage1_zero;
     logic [8:0]          stage1_exponent_sum;
-    logic [7:0]          stage1_upper_sum [3];
-    logic [8:0]          stage1_product_low;
+    logic [7:0]          stage1_upper;
+    logic [7:0]          stage1_upper_next;
+    logic                stage1_upper_full;
+    logic                stage1_upper_low_full;
+    logic [7:0]          stage1_product_low;
 
     always_ff @(posedge clk) begin
         stage1_valid <= in_valid;
@@ -130,8 +136,11 @@ module scale_lane #(
         stage1_saturated <= result_saturated;
         stage1_zero <= result_zero;
         stage1_exponent_sum <= exponent_sum;
-        stage1_upper_sum <= upper_sum;
-        stage1_product_low <= product_low;
+        stage1_upper <= upper;
+        stage1_upper_next <= upper_next;
+        stage1_upper_full <= (upper == 8'hFF);
+        stage1_upper_low_full <= (upper[6:0] == 7'h7F);
+        stage1_product_low <= product_low[7:0];
     end
 
     // Stage 2: biased exponent for a significand in [1, 2) and its two successors,
@@ -146,29 +155,23 @@ module scale_lane #(
         assign exponent_low[step] = (stage1_exponent_sum <= 9'(127 - step));
     end
 
-    // Select the upper half and its successor by the carry of the low half
+    // Split the product into its halves
     logic [7:0] low;
-    logic       low_carry;
-    logic [7:0] upper;
-    logic [7:0] upper_next;
     logic       product_high;
 
     assign low = stage1_product_low[7:0];
-    assign low_carry = stage1_product_low[8];
-    assign upper = low_carry ? stage1_upper_sum[1] : stage1_upper_sum[0];
-    assign upper_next = low_carry ? stage1_upper_sum[2] : stage1_upper_sum[1];
-    assign product_high = upper[7];
+    assign product_high = stage1_upper[7];
 
     // Round to nearest, ties to even, for a product in [2, 4): the significand
-    // is upper, the guard low[7]
+    // is the upper half, the guard low[7]
     logic       round_up_high;
     logic [8:0] rounded_high;
 
-    assign round_up_high = low[7] && (low[6:0] != 7'd0 || upper[0]);
-    assign rounded_high = round_up_high ? {&upper, upper_next} : {1'b0, upper};
+    assign round_up_high = low[7] && (low[6:0] != 7'd0 || stage1_upper[0]);
+    assign rounded_high = round_up_high ? {stage1_upper_full, stage1_upper_next} : {1'b0, stage1_upper};
 
     // Round the same way for a product in [1, 2): the significand is
-    // {upper[6:0], low[7]}, the guard low[6]
+    // {stage1_upper[6:0], low[7]}, the guard low[6]
     logic       round_up_low;
     logic [8:0] rounded_low;
 
@@ -176,11 +179,11 @@ module scale_lane #(
 
     always_comb begin
         if (!round_up_low) begin
-            rounded_low = {1'b0, upper[6:0], low[7]};
+            rounded_low = {1'b0, stage1_upper[6:0], low[7]};
         end else if (!low[7]) begin
-            rounded_low = {1'b0, upper[6:0], 1'b1};
+            rounded_low = {1'b0, stage1_upper[6:0], 1'b1};
         end else begin
-            rounded_low = {&upper[6:0], upper_next[6:0], 1'b0};
+            rounded_low = {stage1_upper_low_full, stage1_upper_next[6:0], 1'b0};
         end
     end
 
