@@ -409,9 +409,12 @@ module context_lookup (
         context_flags <= context_bits;
     end
 
-    // Compare the tokens with the node's first count ancestors
-    logic [13:0] compare_index;
-    logic [14:0] ancestor_match;
+    // Compare the tokens with the node's first count ancestors. The kept
+    // compare results make the enables, which come from the far end of the
+    // die, meet only the AND and the OR tree of each lane.
+    logic [13:0]            compare_index;
+    (* keep *) logic [14:0] ancestor_equal;
+    logic [14:0]            ancestor_match;
     logic [2:0]  ancestor_lane [15];
     logic [7:0]  ancestor_found;
     logic [7:0]  ancestor_hits;
@@ -419,8 +422,8 @@ module context_lookup (
     assign compare_index = stage_beat[LATENCY-2].index;
 
     for (genvar ancestor = 0; ancestor < 15; ancestor++) begin : g_ancestor
-        assign ancestor_match[ancestor] = (ancestor_row[17*ancestor+3 +: 14] == compare_index)
-                                          && ancestor_enable[ancestor];
+        assign ancestor_equal[ancestor] = (ancestor_row[17*ancestor+3 +: 14] == compare_index);
+        assign ancestor_match[ancestor] = ancestor_equal[ancestor] && ancestor_enable[ancestor];
         assign ancestor_lane[ancestor] = ancestor_row[17*ancestor +: 3];
     end
 
