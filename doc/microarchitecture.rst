@@ -47,7 +47,7 @@ counts the beats in flight (see ``survivor_queue``).
 Path                         Cycles  Notes
 ============================ ======= =====================================
 tready flop to ``beat_*``    1       input register
-``beat_*`` to ``lane_*``     4       bitmap and ancestor row read, compares
+``beat_*`` to ``lane_*``     4       bitmap request, read and bit select, ancestor compares
 ``lane_*`` to ``scaled_*``   2       ``scale_lane``
 ``scaled_*`` to push         1       ``survivor_filter``
 push to storage              2       bank write register, then the row
@@ -72,17 +72,63 @@ chunk ring), a quarter credit is left. Credits start at 4 after reset, a
 beat that opens a quarter takes one, and each ``quarter_free`` pulse (at most
 one per cycle) returns one.
 
+The flip-flop holds the inverse of ready (``busy``). Its next value is
+prepared for an idle port and for an accepted beat (with TLAST selecting
+between two credit tests) on two kept nets, and ``s_logit_tvalid`` meets
+them in one AO21 gate. This works because an accepted beat never needs
+less credit than an idle port, so the accepted choice implies the idle one.
+
 context_lookup
 ~~~~~~~~~~~~~~
 
 Holds the four bitmap macros (``sram_256x128``, BM0 to BM3) and the ancestor
 macro (``sram_64x256``). Token ``t = 8 * index + lane`` is bit ``t[6:0]`` of
-row ``t[14:7]`` of macro ``t[16:15]``. The bitmap is read for a beat whose
-``index[3:0]`` is 0 or that is the node's first beat; the word is kept for the
-next beats of the same row. The ancestor row of ``beat_node`` is read for a
-node's first beat and kept for its beats. A lane is penalized when its
-bitmap bit is 1 or its token equals one of the first ``count`` ancestors,
-where ``count`` is ``descriptor_counts[4*node +: 4]``.
+row ``t[14:7]`` of macro ``t[16:15]``. A lane is penalized when its bitmap
+bit is 1 or its token equals one of the first ``count`` ancestors, where
+``count`` is ``descriptor_counts[4*node +: 4]``, read again for every beat.
+
+The unit is split between the ingress in the west strip and the bitmap
+macros at the east end of the south-east leg, about 250 um apart. Every
+signal that crosses between them leaves a flip-flop and arrives at a
+flip-flop or a macro pin, with at most one gate on the way, so the wire can
+take most of the cycle. The same holds for the ancestor macro in the
+north-west corner. The beat's own fields stay in the west and move through
+``stage_beat`` beside the compares.
+
+============ ============================================= ===================
+Cycle        Bitmap side (south-east channels)             West side
+============ ============================================= ===================
+0            beat on ``beat_*``                            ancestor read
+1            request registers, bitmap read, count select  ancestor row loaded
+2            eight bits selected into ``context_flags``    8 x 15 compares into ``ancestor_hits``
+3                                                          ``lane_penalized`` = ``context_flags`` OR ``ancestor_hits``
+============ ============================================= ===================
+
+The request registers (``request_valid``, ``request_index``,
+``request_first``) take the beat's position from the ingress registers and
+are placed beside the bitmap macros. The bitmap is read for a beat whose
+``index[3:0]`` is 0 or that is the node's first beat. In the cycle after a
+read, the eight bits of the beat are selected straight from that macro's
+output and the whole word is loaded into ``kept_word`` for the next beats
+of the same row. The same request registers select the node's count from
+the descriptor table and register it as one enable bit per ancestor
+(``ancestor_enable``). Only the eight bits of ``context_flags`` and the 15
+enables travel back west, and each meets one gate there.
+
+The ancestor row of ``beat_node`` is read at a node's first beat, with the
+address and enable taken straight from the ingress registers through one
+gate. The row register ``ancestor_row`` loads from the macro output with no
+logic between, in the cycle after the read, and is kept for the node's
+beats. It is meant to be placed beside the compares in the west strip
+rather than within 20 um of the macro, because the compares that it feeds
+are too deep to share a cycle with the wire.
+
+The lane stage also registers ``lane_triple``, three times each logit's
+significand (subnormals as zero), for the first stage of the scale lanes.
+
+The macros' output registers for the host (one bitmap word per bitmap
+macro, and ``host_row``), ``kept_word``, ``ancestor_row``, the host request
+and the node's factors each load through their own ``clock_gate``.
 
 ``node_factor_*`` and ``node_p`` are loaded from the committed set when a
 node's first beat leaves the unit (``lane_first``), are valid with every
@@ -104,7 +150,14 @@ scale_lane
 
 Two-stage pipeline. Selects the factor, multiplies with round to nearest
 even, applies the special cases and the mask, and gives the scaled BF16 and
-its key as the specification defines. ``in_tag`` is delayed alongside
+its key as the specification defines. Three times the logit's significand
+comes with the beat from ``context_lookup`` (``lane_triple``, 10 bits per
+lane), so the first stage starts with the factor select. It reduces the
+partial products to two rows, adds the low halves, adds the high halves
+with 0, 1 and 2, and keeps the sum and its successor for the low carry,
+with the flags that tell whether they are all ones. The second stage
+rounds by selecting between them, then applies the special cases and maps
+to the key. ``in_tag`` is delayed alongside
 (``TAG_BITS`` wide); only lane 0 carries the beat's tag.
 
 chunk_store
@@ -208,19 +261,51 @@ topk_list
 ~~~~~~~~~
 
 K entries of ``{key, token}`` in order, an entry being valid when its key
-is not 0. ``head_pop`` takes the queue head into a stage register, which is
-copied once per 16 entries so that each copy drives a local group of
-compares. In the next cycle, with a staged item: an entry is inserted and popped, or an end marker is taken
-and popped if the snapshot is free (the list is copied into the snapshot
+is not 0. ``head_pop`` takes the queue head into a stage register. Its key,
+its end flag and the snapshot's busy flag are copied once per group of 16
+entries, so that each copy drives the compares and clears of its own group.
+The staged key is 0 unless the head is a survivor, whose key is never 0, so
+an end marker or an empty stage wins no compare. In the next cycle, with a
+staged item: an entry is inserted and popped, or an end marker is taken and
+popped if the snapshot is free (the list is copied into the snapshot
 entries beside it in one cycle and cleared, and the list's sequence
 increments), else the head is held. ``threshold_key`` is registered: the
 bottom key when all K entries are valid, else 0. ``threshold_seq`` is the
 list's sequence.
 
+Each entry compares the staged key with its own, strictly greater, and has
+its own ``clock_gate``. The gate opens when the entry's compare is true or
+the list is cleared. The entry then takes its upper neighbour when that
+neighbour's compare is also true, else the staged item when its own compare
+is true, else key 0. Because the list is sorted, every entry below the
+insertion point shifts and every entry above it keeps its value without a
+clock edge. The insertion loop is the path from the staged key or an entry,
+through one compare, to the gate enable of that entry and the select of the
+entry below it. Its length does not depend on K.
+
 The snapshot sends its entries in order on ``snap_*``: ``snap_entry`` is 1
 for a valid entry, ``snap_last`` marks the node's last item. A list with no
 valid entry sends one item with ``snap_entry = 0`` and ``snap_last = 1``.
-An item leaves when ``snap_valid`` and ``snap_ready`` are both 1.
+An item leaves when ``snap_valid`` and ``snap_ready`` are both 1. The first
+two snapshot entries are registers that shift toward ``snap_*``. The other
+K-2 entries form a bank beside their list entries, which loads only at node
+end through one clock gate per group of 16 entries, and a one-hot pointer
+reads them one by one into the second register. The bank stores every bit
+inverted because the library's flip-flops have only an inverting output, so
+a plain copy would need an inverter per bit.
+
+===================== ==========================================================
+Register              Contents
+===================== ==========================================================
+``stage_key``         staged survivor key or 0, one copy per group of 16 entries
+``stage_marker``      staged item is an end marker, one copy per group
+``group_busy``        copy of ``snap_busy`` per group
+``g_entry[i].key``    key of entry ``i`` (0 when empty), on its own gated clock
+``g_entry[i].token``  token of entry ``i``, on the same clock
+``front_key/token``   first two snapshot entries, on the snapshot clock
+``g_bank[i]``         snapshot entry ``i`` (2 to K-1), inverted, loaded at node end
+``read_select``       one-hot pointer into the bank
+===================== ==========================================================
 
 candidate_emit
 ~~~~~~~~~~~~~~

@@ -3,6 +3,7 @@
 module context_lookup (
     input  logic         clk,
     input  logic         core_reset,
+    input  logic         test_enable,
 
     input  logic         beat_valid,
     input  logic [127:0] beat_data,
@@ -29,6 +30,7 @@ module context_lookup (
 
     output logic         lane_valid,
     output logic [127:0] lane_data,
+    output logic [79:0]  lane_triple,
     output logic [7:0]   lane_mask,
     output logic [7:0]   lane_penalized,
     output logic [5:0]   lane_node,
@@ -51,15 +53,12 @@ module context_lookup (
         logic [13:0]  index;
         logic         first;
         logic         last;
-        logic [3:0]   count;
-        logic         bitmap_read;
     } beat_t;
 
     logic  stage_valid [1:LATENCY-1];
     beat_t stage_beat [1:LATENCY-1];
 
-    // Stage 1: register the beat with its ancestor count and read requests.
-    // The bitmap word is read at every 16th beat and at the node's first beat.
+    // Carry the beat beside the compares
     always_ff @(posedge clk) begin
         if (core_reset) begin
             for (int stage = 1; stage < LATENCY; stage++) begin
@@ -77,22 +76,65 @@ module context_lookup (
         stage_beat[1].index <= beat_index;
         stage_beat[1].first <= beat_first;
         stage_beat[1].last <= beat_last;
-        stage_beat[1].count <= descriptor_counts[4*beat_node +: 4];
-        stage_beat[1].bitmap_read <= beat_valid && (beat_index[3:0] == 4'd0 || beat_first);
         for (int stage = 2; stage < LATENCY; stage++) begin
             stage_beat[stage] <= stage_beat[stage-1];
         end
     end
 
+    // Take the beat's position into request registers beside the bitmap
+    // macros. Only flip-flop outputs travel from the ingress, so the macro
+    // address and enable are decoded next to the macros.
+    logic        request_valid;
+    logic [13:0] request_index;
+    logic        request_first;
+    logic [5:0]  request_node;
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            request_valid <= 1'b0;
+        end else begin
+            request_valid <= beat_valid;
+        end
+        request_index <= beat_index;
+        request_first <= beat_first;
+        request_node <= beat_node;
+    end
+
+    // Pick the ancestor count of the beat's node beside the descriptor table,
+    // and send it west as one enable per ancestor, so that the compares take
+    // it through a single AND
+    logic [3:0]  request_count;
+    logic [14:0] ancestor_enable;
+
+    always_comb begin
+        request_count = '0;
+        for (int node = 0; node < 64; node++) begin
+            if (request_node == 6'(node)) begin
+                request_count = descriptor_counts[4*node +: 4];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int ancestor = 0; ancestor < 15; ancestor++) begin
+            ancestor_enable[ancestor] <= (4'(ancestor) < request_count);
+        end
+    end
+
+    // Read the bitmap word at every 16th beat and at the node's first beat
     logic [1:0] datapath_macro;
     logic [7:0] datapath_row;
     logic       datapath_bitmap_read;
-    logic       datapath_ancestor_read;
 
-    assign datapath_macro = stage_beat[1].index[13:12];
-    assign datapath_row = stage_beat[1].index[11:4];
-    assign datapath_bitmap_read = stage_valid[1] && stage_beat[1].bitmap_read;
-    assign datapath_ancestor_read = stage_valid[1] && stage_beat[1].first;
+    assign datapath_macro = request_index[13:12];
+    assign datapath_row = request_index[11:4];
+    assign datapath_bitmap_read = request_valid && (request_index[3:0] == 4'd0 || request_first);
+
+    // Read the ancestor row at the node's first beat, straight from the
+    // ingress registers
+    logic datapath_ancestor_read;
+
+    assign datapath_ancestor_read = beat_valid && beat_first;
 
     // Host access: read the row, merge the word, write the row back
     typedef enum logic [2:0] {
@@ -112,37 +154,53 @@ module context_lookup (
     logic [1:0]   host_macro;
     logic [7:0]   host_bitmap_row;
     logic [5:0]   host_ancestor_row;
-    logic         host_macro_busy;
+    logic         host_access;
+    logic         host_bitmap_go;
+    logic         host_ancestor_go;
     logic         host_go;
 
     // Take the request into local registers, since the requester sits far away
-    always_ff @(posedge clk) begin
-        if (host_state == HOST_IDLE) begin
-            host_write <= host_mem_write;
-            host_bitmap <= host_mem_bitmap;
-            host_address <= host_mem_address;
-            host_wdata <= host_mem_wdata;
-        end
+    logic request_clk;
+
+    clock_gate u_request_gate (
+        .clk        (clk),
+        .enable     (host_state == HOST_IDLE),
+        .test_enable(test_enable),
+        .gated_clk  (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+        host_write <= host_mem_write;
+        host_bitmap <= host_mem_bitmap;
+        host_address <= host_mem_address;
+        host_wdata <= host_mem_wdata;
     end
 
     assign host_macro = host_address[11:10];
     assign host_bitmap_row = host_address[9:2];
     assign host_ancestor_row = host_address[8:3];
-    assign host_macro_busy = host_bitmap ? (datapath_bitmap_read && datapath_macro == host_macro)
-                                         : datapath_ancestor_read;
-    assign host_go = (host_state == HOST_READ || host_state == HOST_WRITE) && !host_macro_busy;
+    assign host_access = (host_state == HOST_READ || host_state == HOST_WRITE);
 
-    // Bitmap macros, each with its output register
+    // Keep the two go terms apart, so that the bitmap macros see no signal
+    // of the ancestor read and the ancestor macro none of the bitmap requests
+    assign host_bitmap_go = host_access && host_bitmap
+                            && !(datapath_bitmap_read && datapath_macro == host_macro);
+    assign host_ancestor_go = host_access && !host_bitmap && !datapath_ancestor_read;
+    assign host_go = host_bitmap_go || host_ancestor_go;
+
+    // Bitmap macros, each with an output register for the host
     logic [127:0] bitmap_rdata [4];
     logic [127:0] bitmap_word [4];
     logic [3:0]   bitmap_was_read;
 
     for (genvar macro = 0; macro < 4; macro++) begin : g_bitmap
-        logic datapath_here;
-        logic host_here;
+        logic         datapath_here;
+        logic         host_here;
+        logic         word_clk;
+        logic [127:0] word;
 
         assign datapath_here = datapath_bitmap_read && (datapath_macro == 2'(macro));
-        assign host_here = host_go && host_bitmap && (host_macro == 2'(macro));
+        assign host_here = host_bitmap_go && (host_macro == 2'(macro));
 
         sram_256x128 u_bitmap_macro (
             .clk    (clk),
@@ -157,12 +215,22 @@ module context_lookup (
             if (core_reset) begin
                 bitmap_was_read[macro] <= 1'b0;
             end else begin
-                bitmap_was_read[macro] <= (datapath_here || host_here) && !(host_here && host_state == HOST_WRITE);
-            end
-            if (bitmap_was_read[macro]) begin
-                bitmap_word[macro] <= bitmap_rdata[macro];
+                bitmap_was_read[macro] <= host_here && host_state == HOST_READ;
             end
         end
+
+        clock_gate u_word_gate (
+            .clk        (clk),
+            .enable     (bitmap_was_read[macro]),
+            .test_enable(test_enable),
+            .gated_clk  (word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+            word <= bitmap_rdata[macro];
+        end
+
+        assign bitmap_word[macro] = word;
     end
 
     // Ancestor macro. Its rows go to the datapath or to the host, each into its own register.
@@ -171,14 +239,15 @@ module context_lookup (
     logic         host_ancestor_here;
     logic         ancestor_datapath_read;
     logic         ancestor_host_read;
+    logic         ancestor_clk;
 
-    assign host_ancestor_here = host_go && !host_bitmap;
+    assign host_ancestor_here = host_ancestor_go;
 
     sram_64x256 u_ancestor_macro (
         .clk    (clk),
         .enable (datapath_ancestor_read || host_ancestor_here),
         .write  (host_ancestor_here && host_state == HOST_WRITE),
-        .address(datapath_ancestor_read ? stage_beat[1].node : host_ancestor_row),
+        .address(datapath_ancestor_read ? beat_node : host_ancestor_row),
         .wdata  (host_row),
         .rdata  (ancestor_rdata)
     );
@@ -191,9 +260,17 @@ module context_lookup (
             ancestor_datapath_read <= datapath_ancestor_read;
             ancestor_host_read <= host_ancestor_here && host_state == HOST_READ;
         end
-        if (ancestor_datapath_read) begin
-            ancestor_row <= ancestor_rdata[254:0];
-        end
+    end
+
+    clock_gate u_ancestor_gate (
+        .clk        (clk),
+        .enable     (ancestor_datapath_read),
+        .test_enable(test_enable),
+        .gated_clk  (ancestor_clk)
+    );
+
+    always_ff @(posedge ancestor_clk) begin
+        ancestor_row <= ancestor_rdata[254:0];
     end
 
     // Host sequence. A request is taken only while no acknowledge is out, since
@@ -206,7 +283,15 @@ module context_lookup (
     // Clear bit 255 of the ancestor row, which holds no ancestor and reads as 0
     assign host_source = host_bitmap ? {128'd0, bitmap_word[host_macro]} : {1'b0, host_row[254:0]};
     assign host_word = host_bitmap ? {1'b0, host_address[1:0]} : host_address[2:0];
-    assign host_segment = host_source[32*host_word +: 32];
+
+    always_comb begin
+        host_segment = '0;
+        for (int word = 0; word < 8; word++) begin
+            if (host_word == 3'(word)) begin
+                host_segment = host_source[32*word +: 32];
+            end
+        end
+    end
 
     // Merge the word through constant slices. Yosys writes a variable
     // part-select on the left side back out with a negative base, and
@@ -257,61 +342,126 @@ module context_lookup (
                 end
             endcase
         end
-        if (ancestor_host_read) begin
-            host_row <= ancestor_rdata;
-        end else if (host_state == HOST_MERGE) begin
-            host_row <= host_merged;
-        end
         if (host_state == HOST_MERGE) begin
             host_mem_rdata <= host_segment;
         end
     end
 
-    // Stage 3: bitmap bits of the eight tokens, from the word just read or the one kept
-    beat_t        lookup_beat;
+    // Load the host row from the ancestor macro or from the merge
+    logic row_clk;
+
+    clock_gate u_row_gate (
+        .clk        (clk),
+        .enable     (ancestor_host_read || host_state == HOST_MERGE),
+        .test_enable(test_enable),
+        .gated_clk  (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+        host_row <= ancestor_host_read ? ancestor_rdata : host_merged;
+    end
+
+    // Carry the bitmap read and the slot to the macro outputs
+    logic       lookup_read;
+    logic [1:0] lookup_macro;
+    logic [3:0] lookup_slot;
+
+    always_ff @(posedge clk) begin
+        lookup_read <= datapath_bitmap_read;
+        lookup_macro <= datapath_macro;
+        lookup_slot <= request_index[3:0];
+    end
+
+    // Select the beat's eight bitmap bits from the word just read or the kept one
     logic [127:0] kept_word;
     logic [127:0] context_word;
     logic [7:0]   context_bits;
 
-    assign lookup_beat = stage_beat[LATENCY-1];
-    assign context_word = lookup_beat.bitmap_read ? bitmap_word[lookup_beat.index[13:12]] : kept_word;
+    assign context_word = lookup_read ? bitmap_rdata[lookup_macro] : kept_word;
 
-    for (genvar lane = 0; lane < 8; lane++) begin : g_context
-        assign context_bits[lane] = context_word[8*lookup_beat.index[3:0] + lane];
-    end
-
-    always_ff @(posedge clk) begin
-        if (stage_valid[LATENCY-1] && lookup_beat.bitmap_read) begin
-            kept_word <= context_word;
+    always_comb begin
+        context_bits = '0;
+        for (int slot = 0; slot < 16; slot++) begin
+            if (lookup_slot == 4'(slot)) begin
+                context_bits = context_word[8*slot +: 8];
+            end
         end
     end
 
-    // Compare the tokens with the node's first count ancestors
-    logic [14:0] ancestor_match;
+    logic kept_clk;
+
+    clock_gate u_kept_gate (
+        .clk        (clk),
+        .enable     (lookup_read),
+        .test_enable(test_enable),
+        .gated_clk  (kept_clk)
+    );
+
+    always_ff @(posedge kept_clk) begin
+        kept_word <= bitmap_rdata[lookup_macro];
+    end
+
+    // Register the bits beside the macros. They are the only bitmap signals
+    // that travel back to the ingress.
+    logic [7:0] context_flags;
+
+    always_ff @(posedge clk) begin
+        context_flags <= context_bits;
+    end
+
+    // Compare the tokens with the node's first count ancestors. The kept
+    // compare results make the enables, which come from the far end of the
+    // die, meet only the AND and the OR tree of each lane.
+    logic [13:0]            compare_index;
+    (* keep *) logic [14:0] ancestor_equal;
+    logic [14:0]            ancestor_match;
     logic [2:0]  ancestor_lane [15];
+    logic [7:0]  ancestor_found;
     logic [7:0]  ancestor_hits;
 
+    assign compare_index = stage_beat[LATENCY-2].index;
+
     for (genvar ancestor = 0; ancestor < 15; ancestor++) begin : g_ancestor
-        assign ancestor_match[ancestor] = (ancestor_row[17*ancestor+3 +: 14] == lookup_beat.index)
-                                          && (4'(ancestor) < lookup_beat.count);
+        assign ancestor_equal[ancestor] = (ancestor_row[17*ancestor+3 +: 14] == compare_index);
+        assign ancestor_match[ancestor] = ancestor_equal[ancestor] && ancestor_enable[ancestor];
         assign ancestor_lane[ancestor] = ancestor_row[17*ancestor +: 3];
     end
 
     always_comb begin
-        ancestor_hits = 8'd0;
+        ancestor_found = 8'd0;
         for (int ancestor = 0; ancestor < 15; ancestor++) begin
             for (int lane = 0; lane < 8; lane++) begin
                 if (ancestor_match[ancestor] && ancestor_lane[ancestor] == 3'(lane)) begin
-                    ancestor_hits[lane] = 1'b1;
+                    ancestor_found[lane] = 1'b1;
                 end
             end
         end
     end
 
-    // Stage 4: lane outputs, and the node's factors and p taken at its first beat.
+    always_ff @(posedge clk) begin
+        ancestor_hits <= ancestor_found;
+    end
+
+    // Lane outputs, and the node's factors and p taken at its first beat.
     // commit_taken is high in the cycle before that edge, so that a commit
     // written at the same edge is seen as not taken.
+    beat_t lookup_beat;
+
+    assign lookup_beat = stage_beat[LATENCY-1];
     assign commit_taken = stage_valid[LATENCY-1] && lookup_beat.first;
+
+    // Give the scale lanes three times each logit's significand (subnormals
+    // as zero), which this stage has time for and their first stage has not
+    logic [79:0] beat_triple;
+
+    always_comb begin
+        for (int lane = 0; lane < 8; lane++) begin
+            logic [7:0] significand;
+
+            significand = {lookup_beat.data[16*lane+7 +: 8] != 8'd0, lookup_beat.data[16*lane +: 7]};
+            beat_triple[10*lane +: 10] = {2'd0, significand} + {1'b0, significand, 1'b0};
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
@@ -320,18 +470,29 @@ module context_lookup (
             lane_valid <= stage_valid[LATENCY-1];
         end
         lane_data <= lookup_beat.data;
+        lane_triple <= beat_triple;
         lane_mask <= lookup_beat.mask;
-        lane_penalized <= context_bits | ancestor_hits;
+        lane_penalized <= context_flags | ancestor_hits;
         lane_node <= lookup_beat.node;
         lane_index <= lookup_beat.index;
         lane_first <= lookup_beat.first;
         lane_last <= lookup_beat.last;
-        if (stage_valid[LATENCY-1] && lookup_beat.first) begin
-            node_factor_plain <= committed_factor_plain;
-            node_factor_pen_pos <= committed_factor_pen_pos;
-            node_factor_pen_neg <= committed_factor_pen_neg;
-            node_p <= committed_p;
-        end
+    end
+
+    logic factor_clk;
+
+    clock_gate u_factor_gate (
+        .clk        (clk),
+        .enable     (commit_taken),
+        .test_enable(test_enable),
+        .gated_clk  (factor_clk)
+    );
+
+    always_ff @(posedge factor_clk) begin
+        node_factor_plain <= committed_factor_plain;
+        node_factor_pen_pos <= committed_factor_pen_pos;
+        node_factor_pen_neg <= committed_factor_pen_neg;
+        node_p <= committed_p;
     end
 
 endmodule
