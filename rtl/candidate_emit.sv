@@ -33,13 +33,17 @@ module candidate_emit #(
     localparam int TERM_LATENCY = 4;
 
     // Cycles from an item's handshake until its beat can leave the output
-    // buffer: the handshake, the term, stages A to E and the buffer read. One
-    // credit per cycle keeps one candidate per cycle.
-    localparam int CREDITS = TERM_LATENCY + 7;
+    // buffer: the handshake, the term, stages N, M and A and the buffer read.
+    // One credit per cycle keeps one candidate per cycle.
+    localparam int CREDITS = TERM_LATENCY + 5;
     localparam int CREDIT_BITS = $clog2(CREDITS + 1);
     localparam int BUFFER_BITS = $clog2(CREDITS);
     localparam int QUOTIENT_STEPS = 33;
     localparam int P_STEPS = 17;
+    localparam int EMIT_STEP = QUOTIENT_STEPS - TERM_LATENCY + 2;
+    localparam int WEIGHT_BITS = 31 + $clog2(K + 1);
+    localparam int PRODUCT_ROWS = 16;
+    localparam int TREE_LEVELS = 5;
 
     typedef enum logic [2:0] {
         IDLE,
@@ -51,6 +55,20 @@ module candidate_emit #(
 
     state_t state;
 
+    function automatic logic [62:0] majority(input logic [62:0] a, input logic [62:0] b, input logic [62:0] c);
+        return (a & b) | (a & c) | (b & c);
+    endfunction
+
+    // Rows left after a number of carry-save levels
+    function automatic int tree_rows(input int rows, input int levels);
+        int count;
+        count = rows;
+        for (int level = 0; level < levels; level++) begin
+            count = count / 3 * 2 + count % 3;
+        end
+        return count;
+    endfunction
+
     // Node parameters, held until the node's last item has left the pipeline
     logic [47:0]           node_sum;
     logic [15:0]           node_reference;
@@ -59,10 +77,9 @@ module candidate_emit #(
     logic [16:0]           node_p;
     logic                  node_cut_possible;
     logic                  node_empty;
-    logic [5:0]            sum_msb;
+    logic [7:0]            exponent_base;
     logic [32:0]           quotient;
-    logic [48:0]           stop_weight;
-    logic                  stop_strict;
+    logic [34:0]           quotient_triple;
 
     assign result_pop = (state == IDLE) & result_valid;
 
@@ -98,35 +115,43 @@ module candidate_emit #(
         end
     end
 
-    // Divide 2^(s+32) by the sum, one quotient bit every two cycles. The
-    // 49-bit subtract is registered before the select, because the step
-    // does not close in one cycle together with the select and shift.
+    // Divide 2^(s+32) by the sum, one quotient bit per cycle. The divider
+    // runs on into EMIT, since the first item reaches the multiply five
+    // cycles after its handshake, when the quotient and its triple are
+    // complete.
     logic [48:0] remainder;
     logic [48:0] difference;
     logic [5:0]  step;
-    logic        phase;
+    logic        dividing;
+
+    assign dividing = (state == DIVIDE || state == EMIT) && step < 6'(QUOTIENT_STEPS);
+    assign difference = remainder - {1'b0, node_sum};
 
     always_ff @(posedge clk) begin
         if (state == NORMALIZE) begin
             remainder <= {1'b0, sum_lead};
-            sum_msb <= sum_lead_index;
+            exponent_base <= 8'd157 - 8'(sum_lead_index);
             quotient <= '0;
-        end else if (state == DIVIDE && step < 6'(QUOTIENT_STEPS)) begin
-            if (!phase) begin
-                difference <= remainder - {1'b0, node_sum};
-            end else begin
-                remainder <= (difference[48] ? remainder : difference) << 1;
-                quotient <= {quotient[31:0], ~difference[48]};
-            end
+        end else if (dividing) begin
+            remainder <= (difference[48] ? remainder : difference) << 1;
+            quotient <= {quotient[31:0], ~difference[48]};
         end
     end
 
-    // Multiply p by the sum, one bit of p every two cycles, low bits first
+    // Triple the quotient for the radix-4 rows. It settles one cycle after
+    // the last quotient bit, still ahead of the first item's multiply.
+    always_ff @(posedge clk) begin
+        quotient_triple <= {1'b0, quotient, 1'b0} + 35'(quotient);
+    end
+
+    // Multiply p by the sum, one bit of p per cycle, low bits first
     logic [47:0] product_high;
     logic [48:0] product_add;
     logic [16:0] p_bits;
     logic        product_bit_16;
     logic        product_sticky;
+
+    assign product_add = {1'b0, product_high} + (p_bits[0] ? {1'b0, node_sum} : 49'd0);
 
     always_ff @(posedge clk) begin
         if (state == NORMALIZE) begin
@@ -135,24 +160,10 @@ module candidate_emit #(
             product_bit_16 <= 1'b0;
             product_sticky <= 1'b0;
         end else if (state == DIVIDE && step < 6'(P_STEPS)) begin
-            if (!phase) begin
-                product_add <= {1'b0, product_high} + (p_bits[0] ? {1'b0, node_sum} : 49'd0);
-            end else begin
-                product_high <= product_add[48:1];
-                p_bits <= p_bits >> 1;
-                product_sticky <= product_sticky | product_bit_16;
-                product_bit_16 <= product_add[0];
-            end
-        end
-    end
-
-    // Stop once C * 2^16 >= p * S. With the product split into P >> 16 and
-    // a sticky bit for P[15:0], that is C > P >> 16 when the sticky bit is
-    // set and C >= P >> 16 otherwise, so no rounding add is needed.
-    always_ff @(posedge clk) begin
-        if (state == DIVIDE && step == 6'(QUOTIENT_STEPS)) begin
-            stop_weight <= {product_high, product_bit_16};
-            stop_strict <= product_sticky;
+            product_high <= product_add[48:1];
+            p_bits <= p_bits >> 1;
+            product_sticky <= product_sticky | product_bit_16;
+            product_bit_16 <= product_add[0];
         end
     end
 
@@ -168,8 +179,12 @@ module candidate_emit #(
         if (core_reset) begin
             state <= IDLE;
             step <= '0;
-            phase <= 1'b0;
         end else begin
+            if (state == NORMALIZE) begin
+                step <= '0;
+            end else if (dividing) begin
+                step <= step + 1'b1;
+            end
             case (state)
                 IDLE: begin
                     if (result_valid) begin
@@ -178,15 +193,9 @@ module candidate_emit #(
                 end
                 NORMALIZE: begin
                     state <= DIVIDE;
-                    step <= '0;
-                    phase <= 1'b0;
                 end
                 DIVIDE: begin
-                    phase <= ~phase;
-                    if (phase) begin
-                        step <= step + 1'b1;
-                    end
-                    if (step == 6'(QUOTIENT_STEPS)) begin
+                    if (step == 6'(EMIT_STEP)) begin
                         state <= EMIT;
                     end
                 end
@@ -244,277 +253,201 @@ module candidate_emit #(
         .term         (term)
     );
 
-    // Stage A: partial products and the low third of the running weight.
-    // The product is taken as 14 parts of half the term by five quotient
-    // bits, and the 48-bit weight is added in 16-bit parts over three
-    // stages, so no stage holds a long carry chain.
+    // Stage N: normalize the term to a leading one at bit 30, and add it to
+    // the running weight. The product then has its leading one at bit 61
+    // or 62, so the rounding needs a one-bit shift only.
+    logic [4:0]  term_zeros;
+    logic        n_valid;
+    logic        n_entry;
+    logic        n_last;
+    logic [16:0] n_token;
+    logic [30:0] n_term;
+    logic [4:0]  n_zeros;
+    logic        n_zero;
+    logic [WEIGHT_BITS-1:0] weight;
+
+    always_comb begin
+        term_zeros = 5'd0;
+        for (int bit_index = 0; bit_index < 31; bit_index++) begin
+            if (term[bit_index]) begin
+                term_zeros = 5'(30 - bit_index);
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            n_valid <= 1'b0;
+        end else begin
+            n_valid <= term_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        n_entry <= term_tag[18];
+        n_last <= term_tag[17];
+        n_token <= term_tag[16:0];
+        n_term <= term << term_zeros;
+        n_zeros <= term_zeros;
+        n_zero <= term == 31'd0;
+    end
+
+    always_ff @(posedge clk) begin
+        if (state == NORMALIZE) begin
+            weight <= '0;
+        end else if (term_valid) begin
+            weight <= weight + WEIGHT_BITS'(term);
+        end
+    end
+
+    // Stage M: stop and flags, and the product as three carry-save rows
+    logic [62:0] product_tree [TREE_LEVELS+1][PRODUCT_ROWS];
+    logic        stopped;
+    logic        reach;
+    logic        m_emit;
+    logic        m_final;
+
+    // Stop once C * 2^16 >= p * S. With the product split into P >> 16 and
+    // a sticky bit for P[15:0], that is C > P >> 16 when the sticky bit is
+    // set and C >= P >> 16 otherwise, so no rounding add is needed.
+    assign reach = product_sticky ? 49'(weight) > {product_high, product_bit_16}
+                                  : 49'(weight) >= {product_high, product_bit_16};
+    assign m_emit = n_valid & ~stopped;
+    assign m_final = m_emit & (reach | n_last);
+    assign item_dropped = n_valid & stopped;
+
+    always_ff @(posedge clk) begin
+        if (state == NORMALIZE) begin
+            stopped <= 1'b0;
+        end else if (m_emit) begin
+            stopped <= m_final;
+        end
+    end
+
+    // Take one row per two bits of the term, from 0, Q, 2Q and 3Q
+    for (genvar row = 0; row < PRODUCT_ROWS; row++) begin : g_row
+        logic [1:0]  digit;
+        logic [34:0] multiple;
+
+        assign digit = 2'({1'b0, n_term} >> (2 * row));
+
+        always_comb begin
+            case (digit)
+                2'd0: multiple = 35'd0;
+                2'd1: multiple = 35'(quotient);
+                2'd2: multiple = {1'b0, quotient, 1'b0};
+                default: multiple = quotient_triple;
+            endcase
+        end
+
+        assign product_tree[0][row] = 63'(multiple) << (2 * row);
+    end
+
+    // Reduce the rows to two, three rows into two at every level
+    for (genvar level = 0; level < TREE_LEVELS; level++) begin : g_tree
+        localparam int ROWS = tree_rows(PRODUCT_ROWS, level);
+
+        for (genvar group = 0; group < ROWS / 3; group++) begin : g_group
+            assign product_tree[level+1][2*group] = product_tree[level][3*group] ^ product_tree[level][3*group+1]
+                                                  ^ product_tree[level][3*group+2];
+            assign product_tree[level+1][2*group+1] = majority(product_tree[level][3*group], product_tree[level][3*group+1],
+                                                               product_tree[level][3*group+2]) << 1;
+        end
+
+        for (genvar rest = 0; rest < ROWS % 3; rest++) begin : g_rest
+            assign product_tree[level+1][ROWS/3*2+rest] = product_tree[level][ROWS/3*3+rest];
+        end
+
+        for (genvar unused = tree_rows(PRODUCT_ROWS, level + 1); unused < PRODUCT_ROWS; unused++) begin : g_unused
+            assign product_tree[level+1][unused] = 63'd0;
+        end
+    end
+
+    logic        m_valid;
+    logic        m_entry;
+    logic        m_last;
+    logic        m_cut;
+    logic [16:0] m_token;
+    logic        m_zero;
+    logic [7:0]  m_exponent;
+    logic [62:0] m_rows [3];
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            m_valid <= 1'b0;
+        end else begin
+            m_valid <= m_emit;
+        end
+    end
+
+    // The biased exponent is 157 - zeros - s for a product with its leading
+    // one at bit 62, and one less at bit 61.
+    always_ff @(posedge clk) begin
+        m_entry <= n_entry;
+        m_last <= m_final;
+        m_cut <= n_last & ~reach & node_cut_possible;
+        m_token <= n_token;
+        m_zero <= n_zero;
+        m_exponent <= exponent_base - 8'(n_zeros);
+        m_rows <= product_tree[TREE_LEVELS][0:2];
+    end
+
+    // Stage A: reduce the last three rows and add
+    logic [62:0] last_sum;
+    logic [62:0] last_carry;
+
+    assign last_sum = m_rows[0] ^ m_rows[1] ^ m_rows[2];
+    assign last_carry = majority(m_rows[0], m_rows[1], m_rows[2]) << 1;
+
     logic        a_valid;
     logic        a_entry;
     logic        a_last;
+    logic        a_cut;
     logic [16:0] a_token;
-    logic [20:0] a_product_low [7];
-    logic [19:0] a_product_high [7];
-    logic [14:0] a_term_middle;
-    logic        a_carry;
-    logic [15:0] weight_low;
-    logic [34:0] quotient_parts;
-
-    assign quotient_parts = {2'b00, quotient};
+    logic        a_zero;
+    logic [7:0]  a_exponent;
+    logic [62:0] a_product;
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
             a_valid <= 1'b0;
         end else begin
-            a_valid <= term_valid;
+            a_valid <= m_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        a_entry <= term_tag[18];
-        a_last <= term_tag[17];
-        a_token <= term_tag[16:0];
-        for (int part = 0; part < 7; part++) begin
-            a_product_low[part] <= term[15:0] * 21'(quotient_parts[5*part +: 5]);
-            a_product_high[part] <= term[30:16] * 20'(quotient_parts[5*part +: 5]);
-        end
-        a_term_middle <= term[30:16];
+        a_entry <= m_entry;
+        a_last <= m_last;
+        a_cut <= m_cut;
+        a_token <= m_token;
+        a_zero <= m_zero;
+        a_exponent <= m_exponent;
+        a_product <= last_sum + last_carry;
     end
 
-    always_ff @(posedge clk) begin
-        if (state == NORMALIZE) begin
-            weight_low <= '0;
-            a_carry <= 1'b0;
-        end else if (term_valid) begin
-            {a_carry, weight_low} <= {1'b0, weight_low} + {1'b0, term[15:0]};
-        end
-    end
-
-    // Stage B: full product and the middle third of the running weight
-    logic [63:0] product_sum;
-
-    always_comb begin
-        product_sum = '0;
-        for (int part = 0; part < 7; part++) begin
-            product_sum = product_sum + (64'(a_product_low[part]) << (5 * part))
-                        + (64'(a_product_high[part]) << (5 * part + 16));
-        end
-    end
-
-    logic        b_valid;
-    logic        b_entry;
-    logic        b_last;
-    logic [16:0] b_token;
-    logic [63:0] b_product;
-    logic        b_carry;
-    logic [15:0] weight_middle;
-    logic [15:0] b_weight_low;
-
-    always_ff @(posedge clk) begin
-        if (core_reset) begin
-            b_valid <= 1'b0;
-        end else begin
-            b_valid <= a_valid;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        b_entry <= a_entry;
-        b_last <= a_last;
-        b_token <= a_token;
-        b_weight_low <= weight_low;
-        b_product <= product_sum;
-    end
-
-    always_ff @(posedge clk) begin
-        if (state == NORMALIZE) begin
-            weight_middle <= '0;
-            b_carry <= 1'b0;
-        end else if (a_valid) begin
-            {b_carry, weight_middle} <= {1'b0, weight_middle} + 17'(a_term_middle) + 17'(a_carry);
-        end
-    end
-
-    // Stage C: normalize by 32, 16 and 8, and the high third of the weight
-    logic [63:0] n1_product;
-    logic [2:0]  n1_zeros;
-
-    always_comb begin
-        logic [63:0] shifted;
-        shifted = b_product;
-        n1_zeros[2] = ~|shifted[63:32];
-        shifted = n1_zeros[2] ? shifted << 32 : shifted;
-        n1_zeros[1] = ~|shifted[63:48];
-        shifted = n1_zeros[1] ? shifted << 16 : shifted;
-        n1_zeros[0] = ~|shifted[63:56];
-        n1_product = n1_zeros[0] ? shifted << 8 : shifted;
-    end
-
-    logic        c_valid;
-    logic        c_entry;
-    logic        c_last;
-    logic [16:0] c_token;
-    logic [63:0] c_product;
-    logic [2:0]  c_zeros;
-    logic [15:0] c_weight_low;
-    logic [15:0] c_weight_middle;
-    logic [15:0] weight_high;
-
-    always_ff @(posedge clk) begin
-        if (core_reset) begin
-            c_valid <= 1'b0;
-        end else begin
-            c_valid <= b_valid;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        c_entry <= b_entry;
-        c_last <= b_last;
-        c_token <= b_token;
-        c_product <= n1_product;
-        c_zeros <= n1_zeros;
-        c_weight_low <= b_weight_low;
-        c_weight_middle <= weight_middle;
-    end
-
-    always_ff @(posedge clk) begin
-        if (state == NORMALIZE) begin
-            weight_high <= '0;
-        end else if (b_valid) begin
-            weight_high <= weight_high + 16'(b_carry);
-        end
-    end
-
-    // Stage D: stop, flags, and normalize by 4, 2 and 1
-    logic [48:0] weight_sum;
-    logic        stopped;
-    logic [6:0]  rank;
-    logic        reach;
-    logic        d_emit;
-    logic        d_final;
-
-    assign weight_sum = {1'b0, weight_high, c_weight_middle, c_weight_low};
-    assign reach = stop_strict ? weight_sum > stop_weight : weight_sum >= stop_weight;
-    assign d_emit = c_valid & ~stopped;
-    assign d_final = d_emit & (reach | c_last);
-    assign item_dropped = c_valid & stopped;
-
-    always_ff @(posedge clk) begin
-        if (state == NORMALIZE) begin
-            stopped <= 1'b0;
-            rank <= '0;
-        end else if (d_emit) begin
-            stopped <= d_final;
-            rank <= rank + 1'b1;
-        end
-    end
-
-    logic [63:0] n2_product;
-    logic [2:0]  n2_zeros;
-    logic [7:0]  n2_exponent;
-
-    always_comb begin
-        logic [63:0] shifted;
-        shifted = c_product;
-        n2_zeros[2] = ~|shifted[63:60];
-        shifted = n2_zeros[2] ? shifted << 4 : shifted;
-        n2_zeros[1] = ~|shifted[63:62];
-        shifted = n2_zeros[1] ? shifted << 2 : shifted;
-        n2_zeros[0] = ~shifted[63];
-        n2_product = n2_zeros[0] ? shifted << 1 : shifted;
-    end
-
-    // The product has its leading one at 63 - zeros and the value is
-    // product * 2^-(s+32), so the biased exponent is 158 - zeros - s.
-    assign n2_exponent = 8'd158 - 8'({c_zeros, n2_zeros}) - 8'(sum_msb);
-
-    logic        d_valid;
-    logic        d_entry;
-    logic        d_last;
-    logic        d_cut;
-    logic [16:0] d_token;
-    logic [6:0]  d_rank;
-    logic [63:0] d_product;
-    logic [7:0]  d_exponent;
-
-    always_ff @(posedge clk) begin
-        if (core_reset) begin
-            d_valid <= 1'b0;
-        end else begin
-            d_valid <= d_emit;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        d_entry <= c_entry;
-        d_last <= d_final;
-        d_cut <= c_last & ~reach & node_cut_possible;
-        d_token <= c_token;
-        d_rank <= rank;
-        d_product <= n2_product;
-        d_exponent <= n2_exponent;
-    end
-
-    // Stage E: round the low half of the mantissa to nearest even. The upper
-    // half takes the carry in the next cycle, which keeps the 24-bit
-    // increment from being mapped as one carry chain.
-    logic        e_valid;
-    logic        e_entry;
-    logic        e_last;
-    logic        e_cut;
-    logic [16:0] e_token;
-    logic [6:0]  e_rank;
-    logic        e_nonzero;
-    logic [11:0] e_mantissa_high;
-    logic [12:0] e_rounded_low;
-    logic [7:0]  e_exponent;
+    // Round to 24 bits, nearest even, and pack the beat
+    logic [62:0] normalized;
+    logic [24:0] rounded;
     logic        round_up;
-
-    assign round_up = d_product[39] & ((|d_product[38:0]) | d_product[40]);
-
-    always_ff @(posedge clk) begin
-        if (core_reset) begin
-            e_valid <= 1'b0;
-        end else begin
-            e_valid <= d_valid;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        e_entry <= d_entry;
-        e_last <= d_last;
-        e_cut <= d_cut;
-        e_token <= d_token;
-        e_rank <= d_rank;
-        e_nonzero <= d_product[63];
-        e_mantissa_high <= d_product[63:52];
-        e_rounded_low <= {1'b0, d_product[51:40]} + 13'(round_up);
-        e_exponent <= d_exponent;
-    end
-
-    // Carry into the upper half and pack the beat
-    logic [11:0] rounded_high;
-    logic        carry_out;
     logic [7:0]  exponent;
     logic [31:0] probability;
-    logic [63:0] beat;
 
-    assign rounded_high = e_mantissa_high + 12'(e_rounded_low[12]);
-    assign carry_out = e_rounded_low[12] & (&e_mantissa_high);
-    assign exponent = e_exponent + 8'(carry_out);
-    assign probability = e_nonzero ? {1'b0, exponent, rounded_high[10:0], e_rounded_low[11:0]} : 32'h0000_0000;
+    assign normalized = a_product[62] ? a_product : a_product << 1;
+    assign round_up = normalized[38] & ((|normalized[37:0]) | normalized[39]);
+    assign rounded = {1'b0, normalized[62:39]} + 25'(round_up);
+    assign exponent = a_exponent - 8'(!a_product[62]) + 8'(rounded[24]);
+    assign probability = a_zero ? 32'h0000_0000 : {1'b0, exponent, rounded[22:0]};
 
-    assign beat = {node_empty, e_cut, e_rank, node_node, e_entry ? e_token : 17'h00000, probability};
-
-    // Output buffer
-    logic [64:0]            buffer_beat [CREDITS];
+    // Output buffer of the fields that vary by item
+    logic [50:0]            buffer_beat [CREDITS];
     logic [BUFFER_BITS-1:0] buffer_head;
     logic [BUFFER_BITS-1:0] buffer_tail;
     logic [CREDIT_BITS-1:0] buffer_count;
 
     always_ff @(posedge clk) begin
-        if (e_valid) begin
-            buffer_beat[buffer_tail] <= {e_last, beat};
+        if (a_valid) begin
+            buffer_beat[buffer_tail] <= {a_last, a_cut, a_entry ? a_token : 17'h00000, probability};
         end
     end
 
@@ -524,17 +457,19 @@ module candidate_emit #(
             buffer_head <= '0;
             buffer_count <= '0;
         end else begin
-            if (e_valid) begin
+            if (a_valid) begin
                 buffer_tail <= (buffer_tail == BUFFER_BITS'(CREDITS - 1)) ? '0 : buffer_tail + 1'b1;
             end
             if (buffer_pop) begin
                 buffer_head <= (buffer_head == BUFFER_BITS'(CREDITS - 1)) ? '0 : buffer_head + 1'b1;
             end
-            buffer_count <= buffer_count + CREDIT_BITS'(e_valid) - CREDIT_BITS'(buffer_pop);
+            buffer_count <= buffer_count + CREDIT_BITS'(a_valid) - CREDIT_BITS'(buffer_pop);
         end
     end
 
-    assign pipeline_busy = reserved != buffer_count;
+    // Hold the node until its last beat has left the buffer, which keeps
+    // the node fields and the rank out of the buffer
+    assign pipeline_busy = reserved != '0;
 
     // Output register. The beat is held while tvalid is high and tready low,
     // so tready steers the register's load directly.
@@ -552,9 +487,27 @@ module candidate_emit #(
         end
     end
 
+    // Count the rank at the output
+    logic        head_last;
+    logic        head_cut;
+    logic [16:0] head_token;
+    logic [31:0] head_probability;
+    logic [6:0]  rank;
+
+    assign {head_last, head_cut, head_token, head_probability} = buffer_beat[buffer_head];
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            rank <= '0;
+        end else if (buffer_pop) begin
+            rank <= head_last ? 7'd0 : rank + 1'b1;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (buffer_pop) begin
-            {m_cand_tlast, m_cand_tdata} <= buffer_beat[buffer_head];
+            m_cand_tlast <= head_last;
+            m_cand_tdata <= {node_empty, head_cut, rank, node_node, head_token, head_probability};
         end
     end
 
