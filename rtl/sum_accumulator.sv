@@ -71,8 +71,7 @@ module sum_accumulator #(
 
     logic                  word_valid;
     logic [33:0]           word_sum [2];
-    logic [5:0]            word_shift;
-    logic                  word_chunk_first;
+    logic [3:0]            word_shift_select [3];
     logic                  word_push;
     logic [RESULT_BITS-48-1:0] word_fields;
 
@@ -83,21 +82,36 @@ module sum_accumulator #(
             word_valid <= term_valid;
         end
         word_sum <= word_row;
-        word_shift <= tag_shift;
-        word_chunk_first <= tag_chunk_first;
+        for (int digit = 0; digit < 3; digit++) begin
+            word_shift_select[digit] <= tag_chunk_first ? 4'b0001 << tag_shift[2*digit +: 2] : 4'b0001;
+        end
         word_push <= tag_chunk_last && tag_node_end;
         word_fields <= {tag_reference, tag_has_reference, tag_node, tag_p, tag_unmasked};
     end
 
     // Stage 2: shift the sum on a chunk's first word, add both rows, and clear
-    // the sum after a node's last word
+    // the sum after a node's last word. The shift count comes decoded into
+    // three one-hot radix-4 digits, which keeps the decode out of the sum loop.
     logic [47:0] sum;
+    logic [47:0] sum_shifted [4];
     logic [47:0] sum_base;
     logic [47:0] merged_sum;
     logic [47:0] merged_carry;
     logic [47:0] sum_next;
 
-    assign sum_base = word_chunk_first ? (sum >> word_shift) : sum;
+    assign sum_shifted[0] = sum;
+
+    for (genvar digit = 0; digit < 3; digit++) begin : g_shift
+        always_comb begin
+            sum_shifted[digit+1] = '0;
+            for (int value = 0; value < 4; value++) begin
+                sum_shifted[digit+1] = sum_shifted[digit+1]
+                                     | ({48{word_shift_select[digit][value]}} & (sum_shifted[digit] >> (value << (2 * digit))));
+            end
+        end
+    end
+
+    assign sum_base = sum_shifted[3];
     assign merged_sum = sum_base ^ 48'(word_sum[0]) ^ 48'(word_sum[1]);
     assign merged_carry = ((sum_base & 48'(word_sum[0])) | (sum_base & 48'(word_sum[1]))
                            | (48'(word_sum[0]) & 48'(word_sum[1]))) << 1;
