@@ -139,6 +139,12 @@ and ``reference`` to the 31-bit ``term`` of the specification. A masked value
 (``0xFF80``) or ``has_reference = 0`` gives 0. ``in_tag`` is delayed
 alongside. ``candidate_emit`` holds one more instance.
 
+The table is 64 entries of ``T[j]``, ``T[j] - T[j+1]`` and three times the
+step, selected by AND and OR from the index decoded as two one-hot halves.
+The interpolation multiplies the 24-bit step by the 10-bit remainder plus the
+carry of the negation, as six radix-4 rows. By unit synthesis the table and
+the multiplier are about 2,600 and 2,000 of the lane's 4,600 cells.
+
 sum_accumulator
 ~~~~~~~~~~~~~~~
 
@@ -147,6 +153,10 @@ On a chunk's first word it first shifts the sum right by ``read_shift``. A
 node's first chunk starts from 0. On the last word of a node-ending chunk it
 pushes ``(sum, reference, has_reference, node, p, unmasked)`` into a two-entry
 result queue read by ``candidate_emit`` with ``result_pop``.
+
+The shift count is registered as three one-hot radix-4 digits, already set to
+0 on words that do not start a chunk, so that the sum loop holds only three
+AND-OR levels of shift ahead of the add. A count of 48 or more clears the sum.
 
 survivor_filter
 ~~~~~~~~~~~~~~~
@@ -192,12 +202,46 @@ An item leaves when ``snap_valid`` and ``snap_ready`` are both 1.
 candidate_emit
 ~~~~~~~~~~~~~~
 
-Takes one result and one node's snapshot items at a time. Computes ``Q``
-(sequential division, one quotient bit every two cycles, about 67 cycles), ``p * S``, each item's weight with its own
-``exp2_lane`` against the result's reference, the probability, the running
-weight, the stop and the flags, and drives the candidate port through an
-output register. Items after the stop are drained without output.
-``m_cand_tvalid`` is a flip-flop output ANDed with ``~core_reset``.
+Takes one result and one node's snapshot items at a time, and drives the
+candidate port through an output register. ``m_cand_tvalid`` is a flip-flop
+output ANDed with ``~core_reset``.
+
+For each node the unit first computes ``Q`` by restoring division, one
+quotient bit per cycle over 33 cycles, and ``p * S`` by shift and add, one bit
+of ``p`` per cycle over 17 of those cycles. Items are taken from the snapshot
+while the last quotient bits are still being formed, because an item reaches
+the multiply five cycles after its handshake. ``EMIT_STEP`` sets that start so
+that ``Q`` and ``3Q`` are complete when the first item needs them.
+
+Each item then passes these stages at one item per cycle:
+
+========= =============================================================
+Stage     Work
+========= =============================================================
+term      weight ``w`` from its own ``exp2_lane`` against the result's
+          reference (4 cycles)
+N         ``w`` shifted to a leading one at bit 30, running weight ``C``
+M         stop and flags, then ``w * Q`` as 16 radix-4 rows (0, ``Q``,
+          ``2Q``, ``3Q``) reduced to three carry-save rows
+A         last carry-save level and the 63-bit add
+round     one-bit normalize, round to nearest even, exponent, into the
+          output buffer
+========= =============================================================
+
+Because ``w`` is normalized before the multiply and ``Q`` lies in
+``(2^31, 2^32]``, the product has its leading one at bit 61 or 62 and the
+exponent is ``157 - zeros - s``, one less for bit 61. Items after the stop
+are dropped at stage M and give back their credit there.
+
+The output buffer has one entry per credit (``TERM_LATENCY + 5``, which is the
+cycles from a handshake until its beat can leave). It holds only the fields
+that change by item (probability, token, cut short, last). The rank is counted
+at the output register, and the node index and the empty flag are read from
+the node registers, so a node is held until its last beat has left the
+buffer.
+
+At the end of the last node the unit adds about ``33 + K + 15`` cycles to the
+sum's arrival: the division, one item per cycle, and the pipeline.
 
 ahb_slave
 ~~~~~~~~~
