@@ -240,8 +240,9 @@ at the output register, and the node index and the empty flag are read from
 the node registers, so a node is held until its last beat has left the
 buffer.
 
-At the end of the last node the unit adds about ``33 + K + 15`` cycles to the
-sum's arrival: the division, one item per cycle, and the pipeline.
+The last beat of a node leaves about ``K + 40`` cycles after its result
+arrives: the division until the first item is taken, one cycle per item, and
+the pipeline from the last item to the output register.
 
 ahb_slave
 ~~~~~~~~~
