@@ -142,8 +142,10 @@ alongside. ``candidate_emit`` holds one more instance.
 The table is 64 entries of ``T[j]``, ``T[j] - T[j+1]`` and three times the
 step, selected by AND and OR from the index decoded as two one-hot halves.
 The interpolation multiplies the 24-bit step by the 10-bit remainder plus the
-carry of the negation, as six radix-4 rows. By unit synthesis the table and
-the multiplier are about 2,600 and 2,000 of the lane's 4,600 cells.
+carry of the negation, as six radix-4 rows. These two dominate the lane. In
+unit synthesis the lane has about 4,600 cells, about 2,000 without the table
+and about 2,600 without the interpolation rows. A radix-2 multiplier without
+the triple table came out larger (about 5,500 cells) and slower.
 
 sum_accumulator
 ~~~~~~~~~~~~~~~
