@@ -30,7 +30,7 @@ module candidate_emit #(
 );
 
     // Latency of exp2_lane from value to term
-    localparam int TERM_LATENCY = 4;
+    localparam int TERM_LATENCY = 5;
 
     // Cycles from an item's handshake until its beat can leave the output
     // buffer: the handshake, the term, stages N, M and A and the buffer read.
@@ -116,15 +116,16 @@ module candidate_emit #(
     end
 
     // Divide 2^(s+32) by the sum, one quotient bit per cycle. The divider
-    // runs on into EMIT, since the first item reaches the multiply five
-    // cycles after its handshake, when the quotient and its triple are
-    // complete.
+    // runs on into EMIT and DRAIN, since the first item reaches the multiply
+    // TERM_LATENCY + 1 cycles after its handshake, when the quotient and its
+    // triple are complete. A node whose only item is taken in the first EMIT
+    // cycle enters DRAIN before the last quotient bit.
     logic [48:0] remainder;
     logic [48:0] difference;
     logic [5:0]  step;
     logic        dividing;
 
-    assign dividing = (state == DIVIDE || state == EMIT) && step < 6'(QUOTIENT_STEPS);
+    assign dividing = (state == DIVIDE || state == EMIT || state == DRAIN) && step < 6'(QUOTIENT_STEPS);
     assign difference = remainder - {1'b0, node_sum};
 
     always_ff @(posedge clk) begin

@@ -14,7 +14,7 @@ module exp2_lane #(
     output logic [30:0]         term
 );
 
-    localparam int LATENCY = 4;
+    localparam int LATENCY = 5;
 
     // Biased exponent of 2^8, the top of the small window
     localparam logic [7:0] WINDOW_TOP = 8'd135;
@@ -40,6 +40,17 @@ module exp2_lane #(
     assign out_valid = valid_delay[LATENCY-1];
     assign out_tag = tag_delay[LATENCY-1];
 
+    // Register the inputs
+    logic [15:0] input_value;
+    logic [15:0] input_reference;
+    logic        input_has_reference;
+
+    always_ff @(posedge clk) begin
+        input_value <= value;
+        input_reference <= reference;
+        input_has_reference <= has_reference;
+    end
+
     // Stage 1: decode, subnormals as zero
     logic       reference_sign;
     logic [7:0] reference_exponent;
@@ -49,13 +60,13 @@ module exp2_lane #(
     logic [7:0] value_significand;
     logic       value_masked;
 
-    assign reference_sign = reference[15];
-    assign reference_exponent = reference[14:7];
-    assign reference_significand = (reference_exponent == 8'd0) ? 8'd0 : {1'b1, reference[6:0]};
-    assign value_sign = value[15];
-    assign value_exponent = value[14:7];
-    assign value_significand = (value_exponent == 8'd0) ? 8'd0 : {1'b1, value[6:0]};
-    assign value_masked = (value == 16'hFF80);
+    assign reference_sign = input_reference[15];
+    assign reference_exponent = input_reference[14:7];
+    assign reference_significand = (reference_exponent == 8'd0) ? 8'd0 : {1'b1, input_reference[6:0]};
+    assign value_sign = input_value[15];
+    assign value_exponent = input_value[14:7];
+    assign value_significand = (value_exponent == 8'd0) ? 8'd0 : {1'b1, input_value[6:0]};
+    assign value_masked = (input_value == 16'hFF80);
 
     // Fraction of |y| in 16 bits. The shift is 135 - exponent, whose low three
     // bits are the inverted exponent bits, so no subtractor sits on this path.
@@ -174,7 +185,7 @@ module exp2_lane #(
 
     // Limit the shifts to where every bit has left the window
     always_ff @(posedge clk) begin
-        stage1_zero <= value_masked || !has_reference;
+        stage1_zero <= value_masked || !input_has_reference;
         stage1_index_high <= index_high;
         stage1_index_low <= index_low;
         stage1_remainder_base <= remainder_base;
@@ -189,7 +200,7 @@ module exp2_lane #(
         stage1_window_level <= (window_level > 8'd5) ? 3'd5 : window_level[2:0];
     end
 
-    // Stage 2: R and ceil(y) as signed integers of the window
+    // Stage 2: R and ceil(y) as signed integers of the window, and the table
     logic [8:0]         reference_window;
     logic [8:0]         value_window;
     logic signed [11:0] reference_signed;
@@ -202,12 +213,9 @@ module exp2_lane #(
     assign value_ceiling = stage1_value_sign ? -$signed({3'd0, value_window})
                                              : $signed({3'd0, value_window}) + $signed({11'd0, stage1_fraction_nonzero});
 
-    // Look up the table and form step x remainder in radix 4, with 3 x step from the table
     logic [30:0] table_value;
     logic [23:0] table_step;
     logic [25:0] table_triple_step;
-    logic [11:0] padded_remainder;
-    logic [40:0] partial [6];
 
     // Select the entries by AND and OR. An indexed lookup becomes a ROM in
     // synthesis, which then moves the index register across the table.
@@ -224,20 +232,60 @@ module exp2_lane #(
         end
     end
 
-    assign padded_remainder = {1'b0, {1'b0, stage1_remainder_base} + {10'd0, stage1_remainder_carry}};
+    logic               stage2_zero;
+    logic signed [11:0] stage2_reference_signed;
+    logic signed [11:0] stage2_value_ceiling;
+    logic [2:0]         stage2_window_level;
+    logic [30:0]        stage2_table_value;
+    logic [23:0]        stage2_table_step;
+    logic [25:0]        stage2_table_triple_step;
+    logic [11:0]        stage2_remainder;
+
+    always_ff @(posedge clk) begin
+        stage2_zero <= stage1_zero;
+        stage2_reference_signed <= reference_signed;
+        stage2_value_ceiling <= value_ceiling;
+        stage2_window_level <= stage1_window_level;
+        stage2_table_value <= table_value;
+        stage2_table_step <= table_step;
+        stage2_table_triple_step <= table_triple_step;
+        stage2_remainder <= {1'b0, {1'b0, stage1_remainder_base} + {10'd0, stage1_remainder_carry}};
+    end
+
+    // Stage 3: n = R - ceil(y) in window units, kept only when 0 <= n < 32
+    logic signed [11:0] distance_integer;
+    logic               distance_in_range;
+    logic [4:0]         shift_count;
+
+    assign distance_integer = stage2_reference_signed - stage2_value_ceiling;
+    assign shift_count = distance_integer[4:0] << stage2_window_level;
+
+    always_comb begin
+        case (stage2_window_level)
+            3'd0: distance_in_range = (distance_integer[11:5] == 7'd0);
+            3'd1: distance_in_range = (distance_integer[11:4] == 8'd0);
+            3'd2: distance_in_range = (distance_integer[11:3] == 9'd0);
+            3'd3: distance_in_range = (distance_integer[11:2] == 10'd0);
+            3'd4: distance_in_range = (distance_integer[11:1] == 11'd0);
+            default: distance_in_range = (distance_integer == 12'sd0);
+        endcase
+    end
+
+    // Form step x remainder in radix 4, with 3 x step from the table
+    logic [40:0] partial [6];
 
     for (genvar digit = 0; digit < 6; digit++) begin : g_partial
         logic [1:0]  digit_value;
         logic [25:0] multiple;
 
-        assign digit_value = padded_remainder[2*digit +: 2];
+        assign digit_value = stage2_remainder[2*digit +: 2];
 
         always_comb begin
             case (digit_value)
                 2'd0: multiple = 26'd0;
-                2'd1: multiple = {2'd0, table_step};
-                2'd2: multiple = {1'b0, table_step, 1'b0};
-                default: multiple = table_triple_step;
+                2'd1: multiple = {2'd0, stage2_table_step};
+                2'd2: multiple = {1'b0, stage2_table_step, 1'b0};
+                default: multiple = stage2_table_triple_step;
             endcase
         end
 
@@ -262,72 +310,35 @@ module exp2_lane #(
     assign product_sum = level2_sum ^ level2_carry ^ level1_carry[1];
     assign product_carry = majority(level2_sum, level2_carry, level1_carry[1]) << 1;
 
-    logic               stage2_zero;
-    logic signed [11:0] stage2_reference_signed;
-    logic signed [11:0] stage2_value_ceiling;
-    logic [2:0]         stage2_window_level;
-    logic [30:0]        stage2_table_value;
-    logic [34:0]        stage2_product_sum;
-    logic [34:0]        stage2_product_carry;
-
-    always_ff @(posedge clk) begin
-        stage2_zero <= stage1_zero;
-        stage2_reference_signed <= reference_signed;
-        stage2_value_ceiling <= value_ceiling;
-        stage2_window_level <= stage1_window_level;
-        stage2_table_value <= table_value;
-        stage2_product_sum <= product_sum[34:0];
-        stage2_product_carry <= product_carry[34:0];
-    end
-
-    // Stage 3: n = R - ceil(y) in window units, kept only when 0 <= n < 32
-    logic signed [11:0] distance_integer;
-    logic               distance_in_range;
-    logic [4:0]         shift_count;
-
-    assign distance_integer = stage2_reference_signed - stage2_value_ceiling;
-    assign shift_count = distance_integer[4:0] << stage2_window_level;
-
-    always_comb begin
-        case (stage2_window_level)
-            3'd0: distance_in_range = (distance_integer[11:5] == 7'd0);
-            3'd1: distance_in_range = (distance_integer[11:4] == 8'd0);
-            3'd2: distance_in_range = (distance_integer[11:3] == 9'd0);
-            3'd3: distance_in_range = (distance_integer[11:2] == 10'd0);
-            3'd4: distance_in_range = (distance_integer[11:1] == 11'd0);
-            default: distance_in_range = (distance_integer == 12'sd0);
-        endcase
-    end
-
     // Form T*1024 + 1023 - step*r, whose upper bits are T - floor(step*r / 1024).
     // Both product rows enter as ones' complements and the two missing ones as a constant.
     logic [40:0] scaled_value;
     logic [40:0] inverted_sum;
     logic [40:0] inverted_carry;
-    logic [40:0] difference_sum;
-    logic [40:0] difference_carry;
-    logic [40:0] interpolated;
 
     assign scaled_value = {stage2_table_value, 10'h3FF};
-    assign inverted_sum = ~{6'd0, stage2_product_sum};
-    assign inverted_carry = ~{6'd0, stage2_product_carry};
-    assign difference_sum = scaled_value ^ inverted_sum ^ inverted_carry;
-    assign difference_carry = majority(scaled_value, inverted_sum, inverted_carry) << 1;
-    assign interpolated = difference_sum + difference_carry + 41'd2;
+    assign inverted_sum = ~{6'd0, product_sum[34:0]};
+    assign inverted_carry = ~{6'd0, product_carry[34:0]};
 
     logic        stage3_live;
     logic [4:0]  stage3_shift_count;
-    logic [30:0] stage3_interpolated;
+    logic [40:0] stage3_difference_sum;
+    logic [40:0] stage3_difference_carry;
 
     always_ff @(posedge clk) begin
         stage3_live <= !stage2_zero && distance_in_range;
         stage3_shift_count <= shift_count;
-        stage3_interpolated <= interpolated[40:10];
+        stage3_difference_sum <= scaled_value ^ inverted_sum ^ inverted_carry;
+        stage3_difference_carry <= majority(scaled_value, inverted_sum, inverted_carry) << 1;
     end
 
-    // Stage 4: shift by n
+    // Stage 4: add the two rows and shift by n
+    logic [40:0] interpolated;
+
+    assign interpolated = stage3_difference_sum + stage3_difference_carry + 41'd2;
+
     always_ff @(posedge clk) begin
-        term <= stage3_live ? (stage3_interpolated >> stage3_shift_count) : 31'd0;
+        term <= stage3_live ? (interpolated[40:10] >> stage3_shift_count) : 31'd0;
     end
 
 endmodule
