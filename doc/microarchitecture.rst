@@ -165,15 +165,20 @@ the triple table came out larger (about 5,500 cells) and slower.
 sum_accumulator
 ~~~~~~~~~~~~~~~
 
-Adds the eight terms of each word in a pipelined tree into the 48-bit sum.
-On a chunk's first word it first shifts the sum right by ``read_shift``. A
-node's first chunk starts from 0. On the last word of a node-ending chunk it
-pushes ``(sum, reference, has_reference, node, p, unmasked)`` into a two-entry
-result queue read by ``candidate_emit`` with ``result_pop``.
+Adds the eight terms of each word into the 48-bit sum. The terms are
+reduced to two rows in the first stage and added in the second, so that the
+sum loop in the third stage is a shift and one 48-bit add. On a chunk's first
+word the sum is first shifted right by ``read_shift``. A node's first chunk
+starts from 0. One cycle after the last word of a node-ending chunk has been
+added, ``(sum, reference, has_reference, node, p, unmasked)`` is pushed from
+the sum register into a two-entry result queue read by ``candidate_emit``
+with ``result_pop``.
 
 The shift count is registered as three one-hot radix-4 digits, already set to
 0 on words that do not start a chunk, so that the sum loop holds only three
 AND-OR levels of shift ahead of the add. A count of 48 or more clears the sum.
+The first word of a node has its lowest digit all zero, which gives a base of
+0, so the sum needs no clear after a push.
 
 survivor_filter
 ~~~~~~~~~~~~~~~

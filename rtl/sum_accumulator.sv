@@ -69,35 +69,58 @@ module sum_accumulator #(
     assign word_row[0] = level3_sum ^ level3_carry ^ level2_carry[1];
     assign word_row[1] = majority(level3_sum, level3_carry, level2_carry[1]) << 1;
 
-    logic                  word_valid;
-    logic [33:0]           word_sum [2];
-    logic [3:0]            word_shift_select [3];
-    logic                  word_push;
+    logic                  row_valid;
+    logic [33:0]           row_sum [2];
+    logic [3:0]            row_shift_select [3];
+    logic                  row_push;
+    logic [RESULT_BITS-48-1:0] row_fields;
+    logic                  node_start;
+
+    // Clear the sum through the first shift digit on a node's first word,
+    // so that the sum loop needs no clear after the push.
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            row_valid <= 1'b0;
+            node_start <= 1'b1;
+        end else begin
+            row_valid <= term_valid;
+            if (term_valid) begin
+                node_start <= tag_chunk_last && tag_node_end;
+            end
+        end
+        row_sum <= word_row;
+        row_shift_select[0] <= node_start ? 4'b0000 : tag_chunk_first ? 4'b0001 << tag_shift[1:0] : 4'b0001;
+        for (int digit = 1; digit < 3; digit++) begin
+            row_shift_select[digit] <= tag_chunk_first ? 4'b0001 << tag_shift[2*digit +: 2] : 4'b0001;
+        end
+        row_push <= tag_chunk_last && tag_node_end;
+        row_fields <= {tag_reference, tag_has_reference, tag_node, tag_p, tag_unmasked};
+    end
+
+    // Stage 2: add the two rows of the word
+    logic                      word_valid;
+    logic [34:0]               word_total;
+    logic [3:0]                word_shift_select [3];
+    logic                      word_push;
     logic [RESULT_BITS-48-1:0] word_fields;
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
             word_valid <= 1'b0;
         end else begin
-            word_valid <= term_valid;
+            word_valid <= row_valid;
         end
-        word_sum <= word_row;
-        for (int digit = 0; digit < 3; digit++) begin
-            word_shift_select[digit] <= tag_chunk_first ? 4'b0001 << tag_shift[2*digit +: 2] : 4'b0001;
-        end
-        word_push <= tag_chunk_last && tag_node_end;
-        word_fields <= {tag_reference, tag_has_reference, tag_node, tag_p, tag_unmasked};
+        word_total <= 35'(row_sum[0]) + 35'(row_sum[1]);
+        word_shift_select <= row_shift_select;
+        word_push <= row_push;
+        word_fields <= row_fields;
     end
 
-    // Stage 2: shift the sum on a chunk's first word, add both rows, and clear
-    // the sum after a node's last word. The shift count comes decoded into
-    // three one-hot radix-4 digits, which keeps the decode out of the sum loop.
+    // Stage 3: shift the sum on a chunk's first word and add the word. The
+    // shift count comes decoded into three one-hot radix-4 digits, which
+    // keeps the decode out of the sum loop.
     logic [47:0] sum;
     logic [47:0] sum_shifted [4];
-    logic [47:0] sum_base;
-    logic [47:0] merged_sum;
-    logic [47:0] merged_carry;
-    logic [47:0] sum_next;
 
     assign sum_shifted[0] = sum;
 
@@ -111,27 +134,32 @@ module sum_accumulator #(
         end
     end
 
-    assign sum_base = sum_shifted[3];
-    assign merged_sum = sum_base ^ 48'(word_sum[0]) ^ 48'(word_sum[1]);
-    assign merged_carry = ((sum_base & 48'(word_sum[0])) | (sum_base & 48'(word_sum[1]))
-                           | (48'(word_sum[0]) & 48'(word_sum[1]))) << 1;
-    assign sum_next = merged_sum + merged_carry;
+    always_ff @(posedge clk) begin
+        if (word_valid) begin
+            sum <= sum_shifted[3] + 48'(word_total);
+        end
+    end
+
+    // Push the node's sum from the sum register one cycle after its last word
+    logic                      push;
+    logic [RESULT_BITS-48-1:0] push_fields;
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
-            sum <= 48'd0;
-        end else if (word_valid) begin
-            sum <= word_push ? 48'd0 : sum_next;
+            push <= 1'b0;
+        end else begin
+            push <= word_valid && word_push;
+        end
+        if (word_valid && word_push) begin
+            push_fields <= word_fields;
         end
     end
 
     // Two-entry result queue, head in entry 0
     logic [RESULT_BITS-1:0] entry [2];
     logic [1:0]             count;
-    logic                   push;
     logic                   pop;
 
-    assign push = word_valid && word_push;
     assign pop = result_pop && (count != 2'd0);
 
     always_ff @(posedge clk) begin
@@ -144,7 +172,7 @@ module sum_accumulator #(
             entry[0] <= entry[1];
         end
         if (push) begin
-            entry[(count == 2'd2 || (count == 2'd1 && !pop)) ? 1 : 0] <= {sum_next, word_fields};
+            entry[(count == 2'd2 || (count == 2'd1 && !pop)) ? 1 : 0] <= {sum, push_fields};
         end
     end
 
