@@ -225,8 +225,10 @@ candidate_emit
 ~~~~~~~~~~~~~~
 
 Takes one result and one node's snapshot items at a time, and drives the
-candidate port through an output register. ``m_cand_tvalid`` is a flip-flop
-output ANDed with ``~core_reset``.
+candidate port through an output register with a skid register behind it.
+``m_cand_tvalid`` is the output valid flip-flop ANDed with ``~port_reset``, a
+reset input of its own so that the top can drive it from a register placed
+next to the port. ``logit_proc`` connects it to ``core_reset``.
 
 For each node the unit first computes ``Q`` by restoring division, one
 quotient bit per cycle over 33 cycles, and ``p * S`` by shift and add, one bit
@@ -246,7 +248,7 @@ N         ``w`` shifted to a leading one at bit 30, running weight ``C``
 M         stop and flags, then ``w * Q`` as 16 radix-4 rows (0, ``Q``,
           ``2Q``, ``3Q``) reduced to three carry-save rows
 A         last carry-save level and the 63-bit add
-round     one-bit normalize, round to nearest even, exponent, into the
+round     one-bit normalize, rounding increment and exponent into the
           output buffer
 ========= =============================================================
 
@@ -257,10 +259,19 @@ are dropped at stage M and give back their credit there.
 
 The output buffer has one entry per credit (``TERM_LATENCY + 5``, which is the
 cycles from a handshake until its beat can leave). It holds only the fields
-that change by item (probability, token, cut short, last). The rank is counted
-at the output register, and the node index and the empty flag are read from
-the node registers, so a node is held until its last beat has left the
-buffer.
+that change by item (the unrounded significand with its increment, exponent,
+token, cut short, last). The increment is added as the beat leaves the
+buffer. The rank is counted there, and the node index and the empty flag are
+read from the node registers, so a node is held until its last beat has left
+the buffer.
+
+A beat leaves the buffer only while the skid register is empty, into the
+output register when that is empty or being read, else into the skid
+register. ``m_cand_tready`` therefore selects only the next state of the two
+valid flip-flops and the load of the output register. The buffer pointers,
+the count, the rank and the credits depend on the registered skid state and
+see the port one cycle late, which the skid register absorbs, so the credits
+need no extra entry and the port still takes one beat per cycle.
 
 The last beat of a node leaves about ``K + 40`` cycles after its result
 arrives: the division until the first item is taken, one cycle per item, and

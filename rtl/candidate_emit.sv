@@ -6,6 +6,7 @@ module candidate_emit #(
 ) (
     input  logic                  clk,
     input  logic                  core_reset,
+    input  logic                  port_reset,
 
     input  logic                  snap_valid,
     input  logic                  snap_entry,
@@ -427,28 +428,26 @@ module candidate_emit #(
         a_product <= last_sum + last_carry;
     end
 
-    // Round to 24 bits, nearest even, and pack the beat
+    // Normalize by one bit and find the rounding increment. The increment
+    // itself is added when the beat leaves the buffer.
     logic [62:0] normalized;
-    logic [24:0] rounded;
     logic        round_up;
     logic [7:0]  exponent;
-    logic [31:0] probability;
 
     assign normalized = a_product[62] ? a_product : a_product << 1;
     assign round_up = normalized[38] & ((|normalized[37:0]) | normalized[39]);
-    assign rounded = {1'b0, normalized[62:39]} + 25'(round_up);
-    assign exponent = a_exponent - 8'(!a_product[62]) + 8'(rounded[24]);
-    assign probability = a_zero ? 32'h0000_0000 : {1'b0, exponent, rounded[22:0]};
+    assign exponent = a_exponent - 8'(!a_product[62]);
 
     // Output buffer of the fields that vary by item
-    logic [50:0]            buffer_beat [CREDITS];
+    logic [52:0]            buffer_beat [CREDITS];
     logic [BUFFER_BITS-1:0] buffer_head;
     logic [BUFFER_BITS-1:0] buffer_tail;
     logic [CREDIT_BITS-1:0] buffer_count;
 
     always_ff @(posedge clk) begin
         if (a_valid) begin
-            buffer_beat[buffer_tail] <= {a_last, a_cut, a_entry ? a_token : 17'h00000, probability};
+            buffer_beat[buffer_tail] <= {a_last, a_cut, a_entry ? a_token : 17'h00000, a_zero, round_up, exponent,
+                                         normalized[62:39]};
         end
     end
 
@@ -472,31 +471,27 @@ module candidate_emit #(
     // the node fields and the rank out of the buffer
     assign pipeline_busy = reserved != '0;
 
-    // Output register. The beat is held while tvalid is high and tready low,
-    // so tready steers the register's load directly.
-    logic out_valid;
-
-    assign buffer_pop = (buffer_count != '0) & (~out_valid | m_cand_tready);
-
-    always_ff @(posedge clk) begin
-        if (core_reset) begin
-            out_valid <= 1'b0;
-        end else if (buffer_pop) begin
-            out_valid <= 1'b1;
-        end else if (m_cand_tready) begin
-            out_valid <= 1'b0;
-        end
-    end
-
-    // Count the rank at the output
+    // Round the head to nearest even and pack the beat
     logic        head_last;
     logic        head_cut;
     logic [16:0] head_token;
+    logic        head_zero;
+    logic        head_round_up;
+    logic [7:0]  head_exponent;
+    logic [23:0] head_significand;
+    logic [24:0] head_rounded;
     logic [31:0] head_probability;
     logic [6:0]  rank;
+    logic [64:0] head_beat;
 
-    assign {head_last, head_cut, head_token, head_probability} = buffer_beat[buffer_head];
+    assign {head_last, head_cut, head_token, head_zero, head_round_up, head_exponent, head_significand}
+        = buffer_beat[buffer_head];
+    assign head_rounded = {1'b0, head_significand} + 25'(head_round_up);
+    assign head_probability = head_zero ? 32'h0000_0000
+                                        : {1'b0, head_exponent + 8'(head_rounded[24]), head_rounded[22:0]};
+    assign head_beat = {head_last, node_empty, head_cut, rank, node_node, head_token, head_probability};
 
+    // Count the rank as beats leave the buffer
     always_ff @(posedge clk) begin
         if (core_reset) begin
             rank <= '0;
@@ -505,13 +500,45 @@ module candidate_emit #(
         end
     end
 
+    // Output register with a skid register behind it. m_cand_tready selects
+    // the next state of the two valid flops and loads the output register,
+    // and nothing else. The buffer pops only into an empty skid register,
+    // so its bookkeeping depends on skid_valid, one cycle after the port.
+    logic        out_valid;
+    logic        skid_valid;
+    logic [64:0] skid_beat;
+    logic        out_next_ready;
+    logic        out_next_held;
+    logic        skid_next_held;
+
+    assign buffer_pop = (buffer_count != '0) & ~skid_valid;
+
+    // A skid entry implies a full output register
+    assign out_next_ready = ~core_reset & (skid_valid | buffer_pop);
+    assign out_next_held = ~core_reset & (out_valid | buffer_pop);
+    assign skid_next_held = ~core_reset & out_valid & (skid_valid | buffer_pop);
+
     always_ff @(posedge clk) begin
-        if (buffer_pop) begin
-            m_cand_tlast <= head_last;
-            m_cand_tdata <= {node_empty, head_cut, rank, node_node, head_token, head_probability};
+        out_valid <= m_cand_tready ? out_next_ready : out_next_held;
+        skid_valid <= m_cand_tready ? 1'b0 : skid_next_held;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!skid_valid) begin
+            skid_beat <= head_beat;
         end
     end
 
-    assign m_cand_tvalid = out_valid & ~core_reset;
+    logic [64:0] out_beat;
+    logic [64:0] out_load;
+
+    assign out_load = skid_valid ? skid_beat : head_beat;
+
+    always_ff @(posedge clk) begin
+        out_beat <= m_cand_tready ? out_load : out_valid ? out_beat : out_load;
+    end
+
+    assign {m_cand_tlast, m_cand_tdata} = out_beat;
+    assign m_cand_tvalid = out_valid & ~port_reset;
 
 endmodule

@@ -492,6 +492,7 @@ module logit_proc #(
     ) u_candidate_emit (
         .clk                 (clk),
         .core_reset          (core_reset),
+        .port_reset          (core_reset),
         .snap_valid          (snap_valid),
         .snap_entry          (snap_entry),
         .snap_key            (snap_key),
