@@ -246,8 +246,8 @@ term      weight ``w`` from its own ``exp2_lane`` against the result's
           reference (5 cycles)
 N         ``w`` shifted to a leading one at bit 30, running weight ``C``
 M         stop and flags, then ``w * Q`` as 16 radix-4 rows (0, ``Q``,
-          ``2Q``, ``3Q``) reduced to three carry-save rows
-A         last carry-save level and the 63-bit add
+          ``2Q``, ``3Q``) reduced to four carry-save rows
+A         last two carry-save levels and the 63-bit add
 round     one-bit normalize, rounding increment and exponent into the
           output buffer
 ========= =============================================================

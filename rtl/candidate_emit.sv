@@ -44,7 +44,7 @@ module candidate_emit #(
     localparam int EMIT_STEP = QUOTIENT_STEPS - TERM_LATENCY + 2;
     localparam int WEIGHT_BITS = 31 + $clog2(K + 1);
     localparam int PRODUCT_ROWS = 16;
-    localparam int TREE_LEVELS = 5;
+    localparam int TREE_LEVELS = 4;
 
     typedef enum logic [2:0] {
         IDLE,
@@ -302,7 +302,7 @@ module candidate_emit #(
         end
     end
 
-    // Stage M: stop and flags, and the product as three carry-save rows
+    // Stage M: stop and flags, and the product as four carry-save rows
     logic [62:0] product_tree [TREE_LEVELS+1][PRODUCT_ROWS];
     logic        stopped;
     logic        reach;
@@ -345,7 +345,7 @@ module candidate_emit #(
         assign product_tree[0][row] = 63'(multiple) << (2 * row);
     end
 
-    // Reduce the rows to two, three rows into two at every level
+    // Reduce the rows to four, three rows into two at every level
     for (genvar level = 0; level < TREE_LEVELS; level++) begin : g_tree
         localparam int ROWS = tree_rows(PRODUCT_ROWS, level);
 
@@ -372,7 +372,7 @@ module candidate_emit #(
     logic [16:0] m_token;
     logic        m_zero;
     logic [7:0]  m_exponent;
-    logic [62:0] m_rows [3];
+    logic [62:0] m_rows [4];
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
@@ -391,15 +391,20 @@ module candidate_emit #(
         m_token <= n_token;
         m_zero <= n_zero;
         m_exponent <= exponent_base - 8'(n_zeros);
-        m_rows <= product_tree[TREE_LEVELS][0:2];
+        m_rows <= product_tree[TREE_LEVELS][0:3];
     end
 
-    // Stage A: reduce the last three rows and add
+    // Stage A: reduce the last four rows and add
     logic [62:0] last_sum;
     logic [62:0] last_carry;
 
-    assign last_sum = m_rows[0] ^ m_rows[1] ^ m_rows[2];
-    assign last_carry = majority(m_rows[0], m_rows[1], m_rows[2]) << 1;
+    logic [62:0] level_sum;
+    logic [62:0] level_carry;
+
+    assign level_sum = m_rows[0] ^ m_rows[1] ^ m_rows[2];
+    assign level_carry = majority(m_rows[0], m_rows[1], m_rows[2]) << 1;
+    assign last_sum = level_sum ^ level_carry ^ m_rows[3];
+    assign last_carry = majority(level_sum, level_carry, m_rows[3]) << 1;
 
     logic        a_valid;
     logic        a_entry;
