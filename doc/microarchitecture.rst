@@ -134,7 +134,7 @@ the reader has read the last word that it needs from a quarter it pulses
 exp2_lane
 ~~~~~~~~~
 
-Fixed-latency pipeline (``LATENCY`` localparam, 5 cycles) from ``value``
+Fixed-latency pipeline (``LATENCY`` localparam, 6 cycles) from ``value``
 and ``reference`` to the 31-bit ``term`` of the specification. A masked value
 (``0xFF80``) or ``has_reference = 0`` gives 0. ``in_tag`` is delayed
 alongside. ``candidate_emit`` holds one more instance.
@@ -143,12 +143,14 @@ alongside. ``candidate_emit`` holds one more instance.
 Stage Work
 ===== ==============================================================
 0     input register of ``value``, ``reference`` and ``has_reference``
-1     decode, table index as two one-hot halves, remainder, window
-      shifts
-2     table lookup, ``R`` and ``ceil(y)`` in the window
+1     decode, table index, remainder, window shifts
+2     table lookup from the index decoded as two one-hot halves,
+      remainder digits decoded to one-hot selects, ``R`` and ``ceil(y)``
+      in the window
 3     ``n`` and its range, step times remainder as six radix-4 rows
       reduced with ``T * 1024`` to two rows
-4     add of the two rows, shift by ``n``
+4     add of the two rows
+5     shift by ``n``
 ===== ==============================================================
 
 The input register keeps the chunk buffer's read multiplexer out of the
@@ -234,7 +236,7 @@ For each node the unit first computes ``Q`` by restoring division, one
 quotient bit per cycle over 33 cycles, and ``p * S`` by shift and add, one bit
 of ``p`` per cycle over 17 of those cycles. Items are taken from the snapshot
 while the last quotient bits are still being formed, because an item reaches
-the multiply ``TERM_LATENCY + 1`` cycles (6) after its handshake. ``EMIT_STEP`` sets that start so
+the multiply ``TERM_LATENCY + 1`` cycles (7) after its handshake. ``EMIT_STEP`` sets that start so
 that ``Q`` and ``3Q`` are complete when the first item needs them.
 
 Each item then passes these stages at one item per cycle:
@@ -243,7 +245,7 @@ Each item then passes these stages at one item per cycle:
 Stage     Work
 ========= =============================================================
 term      weight ``w`` from its own ``exp2_lane`` against the result's
-          reference (5 cycles)
+          reference (6 cycles)
 N         ``w`` shifted to a leading one at bit 30, running weight ``C``
 M         stop and flags, then ``w * Q`` as 16 radix-4 rows (0, ``Q``,
           ``2Q``, ``3Q``) reduced to four carry-save rows

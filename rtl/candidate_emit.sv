@@ -31,7 +31,7 @@ module candidate_emit #(
 );
 
     // Latency of exp2_lane from value to term
-    localparam int TERM_LATENCY = 5;
+    localparam int TERM_LATENCY = 6;
 
     // Cycles from an item's handshake until its beat can leave the output
     // buffer: the handshake, the term, stages N, M and A and the buffer read.

@@ -14,12 +14,20 @@ module exp2_lane #(
     output logic [30:0]         term
 );
 
-    localparam int LATENCY = 5;
+    localparam int LATENCY = 6;
 
     // Biased exponent of 2^8, the top of the small window
     localparam logic [7:0] WINDOW_TOP = 8'd135;
 
     `include "exp2_table.svh"
+
+    function automatic logic [3:0] shift_limit(input logic [7:0] shift);
+        return (shift > 8'd15) ? 4'd15 : shift[3:0];
+    endfunction
+
+    function automatic logic [2:0] level_limit(input logic [7:0] level);
+        return (level > 8'd5) ? 3'd5 : level[2:0];
+    endfunction
 
     function automatic logic [40:0] majority(input logic [40:0] a, input logic [40:0] b, input logic [40:0] c);
         return (a & b) | (a & c) | (b & c);
@@ -102,8 +110,6 @@ module exp2_lane #(
     logic [5:0] table_index;
     logic [9:0] remainder_base;
     logic       remainder_carry;
-    logic [7:0] index_high;
-    logic [7:0] index_low;
 
     always_comb begin
         if (value_sign) begin
@@ -121,15 +127,10 @@ module exp2_lane #(
         end
     end
 
-    // Decode the index in two halves to shorten the table lookup
-    for (genvar line = 0; line < 8; line++) begin : g_index
-        assign index_high[line] = (table_index[5:3] == 3'(line));
-        assign index_low[line] = (table_index[2:0] == 3'(line));
-    end
-
     // Choose the window for the integer part. Its LSB weighs 2^L with
     // L = max(top exponent - 8, 0), so both operands are exact whenever R - y
-    // can be below 32.
+    // can be below 32. The shifts are limited to where every bit has left
+    // the window, ahead of the selection.
     logic       reference_on_top;
     logic       reference_large;
     logic       value_large;
@@ -139,9 +140,9 @@ module exp2_lane #(
     logic [7:0] value_under_top;
     logic [7:0] reference_above_top;
     logic [7:0] value_above_top;
-    logic [7:0] reference_shift;
-    logic [7:0] value_shift;
-    logic [7:0] window_level;
+    logic [3:0] reference_shift;
+    logic [3:0] value_shift;
+    logic [2:0] window_level;
 
     assign reference_on_top = (reference_exponent >= value_exponent);
     assign reference_large = (reference_exponent > WINDOW_TOP);
@@ -155,23 +156,22 @@ module exp2_lane #(
 
     always_comb begin
         if (reference_on_top && reference_large) begin
-            reference_shift = 8'd0;
-            value_shift = reference_over_value;
-            window_level = reference_above_top;
+            reference_shift = 4'd0;
+            value_shift = shift_limit(reference_over_value);
+            window_level = level_limit(reference_above_top);
         end else if (!reference_on_top && value_large) begin
-            reference_shift = value_over_reference;
-            value_shift = 8'd0;
-            window_level = value_above_top;
+            reference_shift = shift_limit(value_over_reference);
+            value_shift = 4'd0;
+            window_level = level_limit(value_above_top);
         end else begin
-            reference_shift = reference_under_top;
-            value_shift = value_under_top;
-            window_level = 8'd0;
+            reference_shift = shift_limit(reference_under_top);
+            value_shift = shift_limit(value_under_top);
+            window_level = 3'd0;
         end
     end
 
     logic        stage1_zero;
-    logic [7:0]  stage1_index_high;
-    logic [7:0]  stage1_index_low;
+    logic [5:0]  stage1_index;
     logic [9:0]  stage1_remainder_base;
     logic        stage1_remainder_carry;
     logic        stage1_reference_sign;
@@ -183,21 +183,19 @@ module exp2_lane #(
     logic        stage1_fraction_nonzero;
     logic [2:0]  stage1_window_level;
 
-    // Limit the shifts to where every bit has left the window
     always_ff @(posedge clk) begin
         stage1_zero <= value_masked || !input_has_reference;
-        stage1_index_high <= index_high;
-        stage1_index_low <= index_low;
+        stage1_index <= table_index;
         stage1_remainder_base <= remainder_base;
         stage1_remainder_carry <= remainder_carry;
         stage1_reference_sign <= reference_sign;
         stage1_reference_significand <= reference_significand;
-        stage1_reference_shift <= (reference_shift > 8'd15) ? 4'd15 : reference_shift[3:0];
+        stage1_reference_shift <= reference_shift;
         stage1_value_sign <= value_sign;
         stage1_value_significand <= value_significand;
-        stage1_value_shift <= (value_shift > 8'd15) ? 4'd15 : value_shift[3:0];
+        stage1_value_shift <= value_shift;
         stage1_fraction_nonzero <= fraction_nonzero;
-        stage1_window_level <= (window_level > 8'd5) ? 3'd5 : window_level[2:0];
+        stage1_window_level <= window_level;
     end
 
     // Stage 2: R and ceil(y) as signed integers of the window, and the table
@@ -213,9 +211,17 @@ module exp2_lane #(
     assign value_ceiling = stage1_value_sign ? -$signed({3'd0, value_window})
                                              : $signed({3'd0, value_window}) + $signed({11'd0, stage1_fraction_nonzero});
 
+    // Decode the index in two halves to shorten the table lookup
+    logic [7:0]  index_high;
+    logic [7:0]  index_low;
     logic [30:0] table_value;
     logic [23:0] table_step;
     logic [25:0] table_triple_step;
+
+    for (genvar line = 0; line < 8; line++) begin : g_index
+        assign index_high[line] = (stage1_index[5:3] == 3'(line));
+        assign index_low[line] = (stage1_index[2:0] == 3'(line));
+    end
 
     // Select the entries by AND and OR. An indexed lookup becomes a ROM in
     // synthesis, which then moves the index register across the table.
@@ -224,13 +230,18 @@ module exp2_lane #(
         table_step = 24'd0;
         table_triple_step = 26'd0;
         for (int entry = 0; entry < 64; entry++) begin
-            if (stage1_index_high[entry / 8] && stage1_index_low[entry % 8]) begin
+            if (index_high[entry / 8] && index_low[entry % 8]) begin
                 table_value = table_value | EXP2_TABLE_VALUE[entry];
                 table_step = table_step | EXP2_TABLE_STEP[entry];
                 table_triple_step = table_triple_step | EXP2_TABLE_TRIPLE_STEP[entry];
             end
         end
     end
+
+    // Decode the remainder's radix-4 digits into selects of 1, 2 and 3 times the step
+    logic [11:0] padded_remainder;
+
+    assign padded_remainder = {1'b0, {1'b0, stage1_remainder_base} + {10'd0, stage1_remainder_carry}};
 
     logic               stage2_zero;
     logic signed [11:0] stage2_reference_signed;
@@ -239,7 +250,7 @@ module exp2_lane #(
     logic [30:0]        stage2_table_value;
     logic [23:0]        stage2_table_step;
     logic [25:0]        stage2_table_triple_step;
-    logic [11:0]        stage2_remainder;
+    logic [2:0]         stage2_digit_select [6];
 
     always_ff @(posedge clk) begin
         stage2_zero <= stage1_zero;
@@ -249,7 +260,9 @@ module exp2_lane #(
         stage2_table_value <= table_value;
         stage2_table_step <= table_step;
         stage2_table_triple_step <= table_triple_step;
-        stage2_remainder <= {1'b0, {1'b0, stage1_remainder_base} + {10'd0, stage1_remainder_carry}};
+        for (int digit = 0; digit < 6; digit++) begin
+            stage2_digit_select[digit] <= 3'((4'b0001 << padded_remainder[2*digit +: 2]) >> 1);
+        end
     end
 
     // Stage 3: n = R - ceil(y) in window units, kept only when 0 <= n < 32
@@ -275,19 +288,11 @@ module exp2_lane #(
     logic [40:0] partial [6];
 
     for (genvar digit = 0; digit < 6; digit++) begin : g_partial
-        logic [1:0]  digit_value;
         logic [25:0] multiple;
 
-        assign digit_value = stage2_remainder[2*digit +: 2];
-
-        always_comb begin
-            case (digit_value)
-                2'd0: multiple = 26'd0;
-                2'd1: multiple = {2'd0, stage2_table_step};
-                2'd2: multiple = {1'b0, stage2_table_step, 1'b0};
-                default: multiple = stage2_table_triple_step;
-            endcase
-        end
+        assign multiple = ({26{stage2_digit_select[digit][0]}} & {2'd0, stage2_table_step})
+                        | ({26{stage2_digit_select[digit][1]}} & {1'b0, stage2_table_step, 1'b0})
+                        | ({26{stage2_digit_select[digit][2]}} & stage2_table_triple_step);
 
         assign partial[digit] = 41'(multiple) << (2 * digit);
     end
@@ -332,13 +337,24 @@ module exp2_lane #(
         stage3_difference_carry <= majority(scaled_value, inverted_sum, inverted_carry) << 1;
     end
 
-    // Stage 4: add the two rows and shift by n
+    // Stage 4: add the two rows
     logic [40:0] interpolated;
 
     assign interpolated = stage3_difference_sum + stage3_difference_carry + 41'd2;
 
+    logic        stage4_live;
+    logic [4:0]  stage4_shift_count;
+    logic [30:0] stage4_interpolated;
+
     always_ff @(posedge clk) begin
-        term <= stage3_live ? (interpolated[40:10] >> stage3_shift_count) : 31'd0;
+        stage4_live <= stage3_live;
+        stage4_shift_count <= stage3_shift_count;
+        stage4_interpolated <= interpolated[40:10];
+    end
+
+    // Stage 5: shift by n
+    always_ff @(posedge clk) begin
+        term <= stage4_live ? (stage4_interpolated >> stage4_shift_count) : 31'd0;
     end
 
 endmodule
