@@ -188,19 +188,53 @@ the reader has read the last word that it needs from a quarter it pulses
 exp2_lane
 ~~~~~~~~~
 
-Fixed-latency pipeline (``LATENCY`` localparam, at most 4) from ``value``
+Fixed-latency pipeline (``LATENCY`` localparam, 6 cycles) from ``value``
 and ``reference`` to the 31-bit ``term`` of the specification. A masked value
 (``0xFF80``) or ``has_reference = 0`` gives 0. ``in_tag`` is delayed
 alongside. ``candidate_emit`` holds one more instance.
 
+===== ==============================================================
+Stage Work
+===== ==============================================================
+0     input register of ``value``, ``reference`` and ``has_reference``
+1     decode, table index, remainder, window shifts
+2     table lookup from the index decoded as two one-hot halves,
+      remainder digits decoded to one-hot selects, ``R`` and ``ceil(y)``
+      in the window
+3     ``n`` and its range, step times remainder as six radix-4 rows
+      reduced with ``T * 1024`` to two rows
+4     add of the two rows
+5     shift by ``n``
+===== ==============================================================
+
+The input register keeps the chunk buffer's read multiplexer out of the
+lane, so the read data meets a flip-flop with no logic between.
+
+The table is 64 entries of ``T[j]``, ``T[j] - T[j+1]`` and three times the
+step, selected by AND and OR from the index decoded as two one-hot halves.
+The interpolation multiplies the 24-bit step by the 10-bit remainder plus the
+carry of the negation, as six radix-4 rows. These two dominate the lane. In
+unit synthesis the lane has about 4,600 cells, about 2,000 without the table
+and about 2,600 without the interpolation rows. A radix-2 multiplier without
+the triple table came out larger (about 5,500 cells) and slower.
+
 sum_accumulator
 ~~~~~~~~~~~~~~~
 
-Adds the eight terms of each word in a pipelined tree into the 48-bit sum.
-On a chunk's first word it first shifts the sum right by ``read_shift``. A
-node's first chunk starts from 0. On the last word of a node-ending chunk it
-pushes ``(sum, reference, has_reference, node, p, unmasked)`` into a two-entry
-result queue read by ``candidate_emit`` with ``result_pop``.
+Adds the eight terms of each word into the 48-bit sum. The terms are
+reduced to two rows in the first stage and added in the second, so that the
+sum loop in the third stage is a shift and one 48-bit add. On a chunk's first
+word the sum is first shifted right by ``read_shift``. A node's first chunk
+starts from 0. One cycle after the last word of a node-ending chunk has been
+added, ``(sum, reference, has_reference, node, p, unmasked)`` is pushed from
+the sum register into a two-entry result queue read by ``candidate_emit``
+with ``result_pop``.
+
+The shift count is registered as three one-hot radix-4 digits, already set to
+0 on words that do not start a chunk, so that the sum loop holds only three
+AND-OR levels of shift ahead of the add. A count of 48 or more clears the sum.
+The first word of a node has its lowest digit all zero, which gives a base of
+0, so the sum needs no clear after a push.
 
 survivor_filter
 ~~~~~~~~~~~~~~~
@@ -310,12 +344,58 @@ Register              Contents
 candidate_emit
 ~~~~~~~~~~~~~~
 
-Takes one result and one node's snapshot items at a time. Computes ``Q``
-(sequential division, one quotient bit every two cycles, about 67 cycles), ``p * S``, each item's weight with its own
-``exp2_lane`` against the result's reference, the probability, the running
-weight, the stop and the flags, and drives the candidate port through an
-output register. Items after the stop are drained without output.
-``m_cand_tvalid`` is a flip-flop output ANDed with ``~core_reset``.
+Takes one result and one node's snapshot items at a time, and drives the
+candidate port through an output register with a skid register behind it.
+``m_cand_tvalid`` is the output valid flip-flop ANDed with ``~port_reset``, a
+reset input of its own so that the top can drive it from a register placed
+next to the port. ``logit_proc`` connects it to ``core_reset``.
+
+For each node the unit first computes ``Q`` by restoring division, one
+quotient bit per cycle over 33 cycles, and ``p * S`` by shift and add, one bit
+of ``p`` per cycle over 17 of those cycles. Items are taken from the snapshot
+while the last quotient bits are still being formed, because an item reaches
+the multiply ``TERM_LATENCY + 1`` cycles (7) after its handshake. ``EMIT_STEP`` sets that start so
+that ``Q`` and ``3Q`` are complete when the first item needs them.
+
+Each item then passes these stages at one item per cycle:
+
+========= =============================================================
+Stage     Work
+========= =============================================================
+term      weight ``w`` from its own ``exp2_lane`` against the result's
+          reference (6 cycles)
+N         ``w`` shifted to a leading one at bit 30, running weight ``C``
+M         stop and flags, then ``w * Q`` as 16 radix-4 rows (0, ``Q``,
+          ``2Q``, ``3Q``) reduced to four carry-save rows
+A         last two carry-save levels and the 63-bit add
+round     one-bit normalize, rounding increment and exponent into the
+          output buffer
+========= =============================================================
+
+Because ``w`` is normalized before the multiply and ``Q`` lies in
+``(2^31, 2^32]``, the product has its leading one at bit 61 or 62 and the
+exponent is ``157 - zeros - s``, one less for bit 61. Items after the stop
+are dropped at stage M and give back their credit there.
+
+The output buffer has one entry per credit (``TERM_LATENCY + 5``, which is the
+cycles from a handshake until its beat can leave). It holds only the fields
+that change by item (the unrounded significand with its increment, exponent,
+token, cut short, last). The increment is added as the beat leaves the
+buffer. The rank is counted there, and the node index and the empty flag are
+read from the node registers, so a node is held until its last beat has left
+the buffer.
+
+A beat leaves the buffer only while the skid register is empty, into the
+output register when that is empty or being read, else into the skid
+register. ``m_cand_tready`` therefore selects only the next state of the two
+valid flip-flops and the load of the output register. The buffer pointers,
+the count, the rank and the credits depend on the registered skid state and
+see the port one cycle late, which the skid register absorbs, so the credits
+need no extra entry and the port still takes one beat per cycle.
+
+The last beat of a node leaves about ``K + 40`` cycles after its result
+arrives: the division until the first item is taken, one cycle per item, and
+the pipeline from the last item to the output register.
 
 ahb_slave
 ~~~~~~~~~
