@@ -100,9 +100,12 @@ set scan_stitch_band_height 10.8
 # Placement
 set place_setup_margin 0
 
-# Repair the worst fifth of the failing endpoints only, which bounds the run
-# time while timing is far from closed.
-set place_repair_tns_pct 20
+# Repair the worst path and the worst 2% of the failing endpoints in rounds
+# within ten minutes, which bounds the run time while timing is far from
+# closed (run place-4).
+set place_repair_tns_pct 2
+set place_repair_iterations 300
+set place_repair_minutes 10
 set place_max_displacement 20
 set place_image_resolution 0.25
 set place_max_utilization 0.70
