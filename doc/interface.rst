@@ -46,8 +46,8 @@ Port                         Dir   Width  Description
 Every stream and AHB port meets a flip-flop with no logic between, with
 these exceptions:
 
-- ``s_logit_tready`` and ``m_cand_tvalid`` are gated by the core's
-  synchronized reset.
+- ``s_logit_tready``, ``m_cand_tvalid`` and ``m_cand_tlast`` are gated by
+  the core's synchronized reset.
 - The next value of ``s_logit_tready`` depends on ``s_logit_tvalid`` and
   ``s_logit_tlast`` through a small multiplexer, because a beat that is
   accepted with TLAST makes the next beat open a new quarter of the chunk

@@ -543,7 +543,16 @@ module candidate_emit #(
         out_beat <= m_cand_tready ? out_load : out_valid ? out_beat : out_load;
     end
 
-    assign {m_cand_tlast, m_cand_tdata} = out_beat;
+    // Clear TLAST whenever no beat is held, so that it is never unknown
+    // after a reset and stays low until the first candidate
+    logic out_last;
+
+    always_ff @(posedge clk) begin
+        out_last <= m_cand_tready ? out_next_ready & out_load[64] : out_next_held & (out_valid ? out_last : out_load[64]);
+    end
+
+    assign m_cand_tdata = out_beat[63:0];
+    assign m_cand_tlast = out_last & ~port_reset;
     assign m_cand_tvalid = out_valid & ~port_reset;
 
 endmodule
