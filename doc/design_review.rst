@@ -105,17 +105,19 @@ runs/.
        full queue cost more, and K = 80 already missed.
      - serious
      - A head filter drops stale entries, up to four per cycle. The queue has
-       128 entries, 29 of them above the almost-full margin. The estimates
-       are 7.87, 7.85 and 7.82 logits per cycle at K = 48, 64 and 96.
+       128 entries, and each beat reserves one entry per unmasked lane and
+       one for an end marker, so the almost-full margin is three beats of
+       nine entries. The workload gives 7.8582 logits per cycle at K = 48
+       and 7.8093 at K = 96 (run throughput-2).
      - ``test=workload`` at the chosen K, and the project's throughput run
-       at K = 48 and K = 96 (passes, runs bench-1 and throughput-1)
+       at K = 48 and K = 96 (passes, runs bench-2 and throughput-2)
    * - R10
      - A one-cycle copy from the list to a separate snapshot block needs
        K x 34 wires, 3,264 at K = 96, against about 2,790 usable tracks on
        M2, M4 and M6 across one edge of a 58 um block.
      - serious
      - Each snapshot entry sits beside its list entry, so the copy is local,
-       and the snapshot shifts its entries out.
+       and the snapshot sends its entries out one at a time.
      - congestion map and top-K worst paths of the placed design at K = 64,
        and a placement at K = 96 (planned)
    * - R11

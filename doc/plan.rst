@@ -42,9 +42,9 @@ Stage Unit                                Cycles   Function
 4     ``chunk_store``                     1 word   ring of four quarters, chunk and running maximum,
                                           per      reference, unmasked count, chunk reader
                                           cycle
-5     ``exp2_lane`` (x8),                 up to 4, exp2 term by table and interpolation, 8-input
-      ``sum_accumulator``                 then     adder tree, 48-bit sum with its right shift,
-                                          tree     two-entry result queue
+5     ``exp2_lane`` (x8),                 6, then  exp2 term by table and interpolation, 8-input
+      ``sum_accumulator``                 tree     adder tree, 48-bit sum with its right shift,
+                                                   two-entry result queue
 6     ``survivor_filter``,                1, then  threshold compare and survivor ranks, then
       ``survivor_queue``                  2        9 writes per cycle onto 16 banks, head filter
 7     ``topk_list``                       1 per    K sorted entries, threshold, snapshot entries
@@ -127,7 +127,7 @@ The list is placed as one compact block, with the broadcast driven from its
 centre and each snapshot entry beside its list entry. At node end, once the
 list has taken the node's end marker, every entry is copied into its
 snapshot entry in one cycle and the list is cleared. The snapshot then
-shifts its entries out to ``candidate_emit``. If the snapshot is still busy
+sends its entries to ``candidate_emit`` one at a time, in order. If the snapshot is still busy
 when the next end marker arrives, the list holds and the queue fills.
 
 The threshold is a register, the bottom key when all K entries are valid and
