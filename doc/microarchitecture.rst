@@ -153,8 +153,8 @@ its key as the specification defines. Three times the logit's significand
 comes with the beat from ``context_lookup`` (``lane_triple``, 10 bits per
 lane), so the first stage starts with the factor select. It reduces the
 partial products to two rows, adds the low halves, adds the high halves
-with 0, 1 and 2, and keeps the sum and its successor for the low carry,
-with the flags that tell whether they are all ones. The second stage
+with 0, 1 and 2, and keeps the sum and its successor for the low carry.
+The second stage
 rounds by selecting between them, then applies the special cases and maps
 to the key. ``in_tag`` is delayed alongside
 (``TAG_BITS`` wide); only lane 0 carries the beat's tag.

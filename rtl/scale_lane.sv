@@ -124,8 +124,6 @@ module scale_lane #(
     logic [8:0]          stage1_exponent_sum;
     logic [7:0]          stage1_upper;
     logic [7:0]          stage1_upper_next;
-    logic                stage1_upper_full;
-    logic                stage1_upper_low_full;
     logic [7:0]          stage1_product_low;
 
     always_ff @(posedge clk) begin
@@ -138,8 +136,6 @@ module scale_lane #(
         stage1_exponent_sum <= exponent_sum;
         stage1_upper <= upper;
         stage1_upper_next <= upper_next;
-        stage1_upper_full <= (upper == 8'hFF);
-        stage1_upper_low_full <= (upper[6:0] == 7'h7F);
         stage1_product_low <= product_low[7:0];
     end
 
@@ -168,7 +164,7 @@ module scale_lane #(
     logic [8:0] rounded_high;
 
     assign round_up_high = low[7] && (low[6:0] != 7'd0 || stage1_upper[0]);
-    assign rounded_high = round_up_high ? {stage1_upper_full, stage1_upper_next} : {1'b0, stage1_upper};
+    assign rounded_high = round_up_high ? {&stage1_upper, stage1_upper_next} : {1'b0, stage1_upper};
 
     // Round the same way for a product in [1, 2): the significand is
     // {stage1_upper[6:0], low[7]}, the guard low[6]
@@ -183,7 +179,7 @@ module scale_lane #(
         end else if (!low[7]) begin
             rounded_low = {1'b0, stage1_upper[6:0], 1'b1};
         end else begin
-            rounded_low = {stage1_upper_low_full, stage1_upper_next[6:0], 1'b0};
+            rounded_low = {&stage1_upper[6:0], stage1_upper_next[6:0], 1'b0};
         end
     end
 
