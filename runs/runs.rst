@@ -18,6 +18,7 @@ ci-1           7ef6baa    global placement -1,419   -672     -      -         - 
 mutants-1      ce32007    RTL mutants      -        -        -      -         -     -             29 of 30 and 17 of 20 caught
 topk-1         b2dd421    unit placement   +79.9    0        -      -         -     2,362         loop only, K = 96 with unit clock tree; 15,049 cells at 48
 synth-2        b2dd421    synthesis        +61.2    0        -9.1   -         -     26,779        116,065 cells at K = 48
+context-1      508b794    synthesis        +40.9    0        -9.1   -         -     26,768        115,626 cells at K = 48, lookup crossings registered
 ============== ========== ================ ======== ======== ====== ========= ===== ============= ==============================
 
 Synthesis figures are from OpenSTA with ideal clocks and no wire load, and
