@@ -5,24 +5,28 @@ BUILD := build/$(TOP)
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
-THREADS := 8
+THREADS := 4
+
+PYTHON_EXE ?= python3
+FLOW_HOME ?= /opt/orfs/flow
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-check floorplan scan pdn global_place scan_stitch place check-vt early check-floorplan \
-	bench ci clean FORCE
+.PHONY: all synth synth-check floorplan scan pdn global_place scan_stitch place cts route finish gds views \
+	check-vt early check-floorplan scan-sim xprop-sim signoff signoff-run bench ci clean FORCE
 
-all: place
+all: gds views
 
 # Stage inputs
 # A stage is redone when the content of its inputs changes, not their dates.
 # Each stage has a stamp holding the hashes of its inputs, its own settings
 # and its tool's version, and the stamp is rewritten only when that changes.
-STAGES := synth floorplan scan_swap pdn global_place scan_stitch place
-STAGE_SCRIPTS := $(addprefix flow/scripts/,$(addsuffix .tcl,$(STAGES)) synth_timing.tcl)
+STAGES := synth floorplan scan_swap pdn global_place scan_stitch place cts route finish
+STAGE_SCRIPTS := $(addprefix flow/scripts/,$(addsuffix .tcl,$(STAGES)) synth_timing.tcl timing_view.tcl)
 SHARED_SCRIPTS := $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/scripts/*.tcl))
 PHYSICAL_INPUTS := flow/platform.tcl flow/constraints/func.sdc flow/constraints/shift.sdc $(SHARED_SCRIPTS)
+BUILT_INPUTS := $(PHYSICAL_INPUTS) flow/timing.tcl
 
 DESIGN_FILES = $(shell python3 -c 'import glob, json; design = json.load(open("design.json")); \
 	print(" ".join(design["files"] + sorted(f for folder in design["inc"] for f in glob.glob(folder + "/*.svh"))))')
@@ -60,10 +64,14 @@ endef
 define openroad_stage
 	@mkdir -p $(LOGS) $(REPORTS)
 	@echo "make: $(1), $(notdir $(2)) to $(notdir $@)"
-	FLOW_IN=$(2) FLOW_OUT=$@ FLOW_REPORTS=$(REPORTS) FLOW_THREADS=$(THREADS) \
-		openroad -exit -no_init -threads $(THREADS) flow/scripts/$(1).tcl 2>&1 | tee $(LOGS)/$(basename $(notdir $@)).log
+	FLOW_IN=$(2) FLOW_OUT=$@ FLOW_REPORTS=$(REPORTS) FLOW_VIEWS=$(VIEWS) FLOW_THREADS=$(THREADS) \
+		$(TIME) openroad -exit -no_init -threads $(THREADS) flow/scripts/$(1).tcl 2>&1 | tee $(LOGS)/$(basename $(notdir $@)).log
 	@test -s $@
 endef
+
+# Run time and peak memory of each tool run, at the end of its log
+TIME := /usr/bin/time -f 'make: %e s, %M kB peak'
+VIEWS := $(BUILD)/views
 
 YOSYS_VERSION := yosys -V
 OPENROAD_VERSION := openroad -version
@@ -134,12 +142,75 @@ $(STAMPS)/place.sha: $(BUILD)/6_scan_stitch.odb FORCE
 $(BUILD)/7_place.odb: $(STAMPS)/place.sha
 	$(call openroad_stage,place,$(BUILD)/6_scan_stitch.odb)
 
+$(STAMPS)/cts.sha: $(BUILD)/7_place.odb FORCE
+	$(call stamp,cts,$(BUILD)/7_place.odb flow/scripts/cts.tcl $(BUILT_INPUTS),$(OPENROAD_VERSION))
+
+$(BUILD)/8_cts.odb: $(STAMPS)/cts.sha
+	$(call openroad_stage,cts,$(BUILD)/7_place.odb)
+
+$(STAMPS)/route.sha: $(BUILD)/8_cts.odb FORCE
+	$(call stamp,route,$(BUILD)/8_cts.odb flow/scripts/route.tcl $(BUILT_INPUTS),$(OPENROAD_VERSION))
+
+$(BUILD)/9_route.odb: $(STAMPS)/route.sha
+	$(call openroad_stage,route,$(BUILD)/8_cts.odb)
+
+$(STAMPS)/finish.sha: $(BUILD)/9_route.odb FORCE
+	$(call stamp,finish,$(BUILD)/9_route.odb flow/scripts/finish.tcl $(BUILT_INPUTS),$(OPENROAD_VERSION))
+
+# The finish stage also writes the DEF, the netlist, the parasitics and the abstract
+$(BUILD)/final.odb: $(STAMPS)/finish.sha
+	$(call openroad_stage,finish,$(BUILD)/9_route.odb)
+	@test -s $(BUILD)/final.def -a -s $(VIEWS)/$(TOP).v -a -s $(VIEWS)/$(TOP).spef -a -s $(VIEWS)/$(TOP).lef
+
+$(BUILD)/final.def $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).lef: $(BUILD)/final.odb
+
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
 pdn: $(BUILD)/4_pdn.odb
 global_place: $(BUILD)/5_global_place.odb
 scan_stitch: $(BUILD)/6_scan_stitch.odb
 place: $(BUILD)/7_place.odb
+cts: $(BUILD)/8_cts.odb
+route: $(BUILD)/9_route.odb
+finish: $(BUILD)/final.odb
+
+# GDS
+# The cells' layout comes from the platform. The SRAM macros have none and
+# stay black boxes.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	$(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.def flow/scripts/stream_gds.py
+	@echo "make: gds, $(notdir $<) to $(notdir $@)"
+	$(TIME) $(PYTHON_EXE) flow/scripts/stream_gds.py --def $< --top $(TOP) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty 'fakeram.*' --out $@ 2>&1 | tee $(LOGS)/final_gds.log
+	@test -s $@
+
+gds: $(BUILD)/final.gds
+
+# Hand-off views
+# Each corner's Liberty is written in a session of its own, from constraints
+# without the input driving cell.
+$(VIEWS)/$(TOP)_func_model.sdc: flow/constraints/func.sdc
+	@mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/$(TOP)_%.lib: $(BUILD)/final.odb $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP)_func_model.sdc flow/scripts/timing_view.tcl
+	@echo "make: timing view at $*"
+	FLOW_IN=$(BUILD)/final.odb FLOW_SPEF=$(VIEWS)/$(TOP).spef FLOW_SDC=$(VIEWS)/$(TOP)_func_model.sdc \
+		FLOW_CORNER=$* FLOW_OUT=$@ FLOW_THREADS=$(THREADS) \
+		$(TIME) openroad -exit -no_init -threads $(THREADS) flow/scripts/timing_view.tcl 2>&1 | tee $(LOGS)/view_$*.log
+	@test -s $@
+
+$(VIEWS)/$(TOP)_%.sdc: flow/constraints/%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+views: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib \
+	$(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
 
 # Project checks on a placed database
 # The floorplan check needs stitched chains, and sign-off's early run takes
@@ -156,6 +227,38 @@ check-floorplan: $(CHECK_DB)
 
 early: $(EARLY_DB)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(EARLY_DB)
+
+# Scan shift and four-state simulations
+scan-sim:
+	@echo "scan-sim: FAILED, the scan shift simulation is not written yet"
+	@exit 1
+
+xprop-sim:
+	@echo "xprop-sim: FAILED, the four-state simulation is not written yet"
+	@exit 1
+
+# Full sign-off on the final layout, then the project's own checks
+# Every step runs, so that one failure still lets the others report. The
+# floorplan check takes the routed database, since fill counts as area.
+SIGNOFF_STEPS := signoff-run check-vt check-floorplan scan-sim xprop-sim
+
+signoff: gds views
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "signoff: $$step"; \
+		database=$(BUILD)/final.odb; \
+		[ $$step = check-floorplan ] && database=$(BUILD)/9_route.odb; \
+		if $(MAKE) --no-print-directory $$step CHECK_DB=$$database; then \
+			echo "signoff: $$step passed"; passed=$$((passed + 1)); \
+		else \
+			echo "signoff: $$step FAILED"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-run:
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/full
 
 # Sign-off's bench, coverage and mutants on the RTL
 bench:
@@ -187,6 +290,6 @@ ci:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf $(BUILD) build/signoff_bench build/signoff/$(TOP).early
+	rm -rf $(BUILD) build/signoff_bench build/signoff/$(TOP).early build/signoff/full
 
 FORCE:

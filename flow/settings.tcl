@@ -109,3 +109,27 @@ set place_repair_minutes 10
 set place_max_displacement 20
 set place_image_resolution 0.25
 set place_max_utilization 0.70
+
+# Clock tree
+# LVT buffers drive the tree, whose wires are estimated on M5. The macros'
+# clock pins are taken off before the tree and hung on its leaves after.
+set cts_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_macro_clock_pin clk
+
+set cts_setup_margin 0
+set cts_repair_tns_pct 2
+set cts_repair_iterations 300
+set cts_repair_minutes 10
+set cts_hold_margin 10
+set cts_hold_buffer_pct 20
+set cts_max_displacement 20
+
+# Routing
+# The router's later iterations mend only a few markers each, so the count
+# is bounded to keep the run time within a working session.
+set route_congestion_iterations 50
+set route_end_iteration 20
+
+# Fill
+set finish_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,89 @@
+# Routing
+
+source flow/platform.tcl
+source flow/settings.tcl
+source flow/timing.tcl
+
+set reports $::env(FLOW_REPORTS)
+file mkdir $reports
+set_thread_count $::env(FLOW_THREADS)
+
+read_built_design placement
+set block [ord::get_db_block]
+check_constrained
+
+# Route signals on M2 to M7 and clocks on M4 to M7, and leave M8 and M9 to the supplies
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+# Route globally and stop on overflow
+# Without -allow_congestion the router fails when overflow remains after its
+# congestion iterations. Its overflow table is in the log either way.
+set start [clock seconds]
+pin_access
+set congested [catch {
+    global_route -congestion_iterations $route_congestion_iterations -verbose \
+        -congestion_report_file $reports/route_congestion.rpt
+} message]
+set global_minutes [expr {([clock seconds] - $start) / 60.0}]
+if {$congested} {
+    puts "route: FAIL global routing overflows after [format %.1f $global_minutes] min: $message"
+    puts "route: congested places in $reports/route_congestion.rpt"
+    exit 1
+}
+puts [format "route: global route took %.1f min, no overflow" $global_minutes]
+estimate_parasitics -global_routing
+set global_slack [report_corner_slack "route: global route"]
+
+# Repair antennas
+# The ASAP7 technology LEF has no antenna rules and the kit no diode cell, so
+# the repair has nothing to do, and the check must find nothing.
+if {[catch {repair_antennas} message]} {
+    puts "route: repair_antennas did not run: $message"
+}
+check_antennas -report_file $reports/route_antennas.txt
+write_db [file rootname $::env(FLOW_OUT)]_global.odb
+
+# Route in detail on M1 to M7
+set start [clock seconds]
+detailed_route -top_routing_layer [lindex [split $signal_layers -] end] -droute_end_iter $route_end_iteration \
+    -output_drc $reports/route_drc.rpt -verbose 1
+set detail_minutes [expr {([clock seconds] - $start) / 60.0}]
+set violations [drt::detailed_route_num_drvs]
+puts [format "route: detailed route took %.1f min, %d violations" $detail_minutes $violations]
+
+# Save the routed database before extraction, which drops the router's patches
+global_connect
+check_supply_pins
+write_db $::env(FLOW_OUT)
+
+# Time the extracted layout at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+set spef [file rootname $::env(FLOW_OUT)].spef
+write_spef $spef
+foreach corner $flow_corners {
+    read_spef -corner $corner $spef
+}
+set routed_slack [report_corner_slack "route: extracted"]
+
+set summary [cell_summary]
+set figures [list \
+    "Global route (min)" [format %.1f $global_minutes] \
+    "Overflow after global route" 0 \
+    "Detailed route (min)" [format %.1f $detail_minutes] \
+    "Router violations" $violations \
+    "Standard cells" [dict get $summary cells] \
+    "Standard-cell area (um2)" [format %.1f [dict get $summary area]]]
+foreach line $routed_slack {
+    regexp {^route: extracted: (\S+ \S+) WNS (\S+) ps, TNS (\S+) ps} $line -> key wns tns
+    lappend figures "WNS $key (ps)" $wns "TNS $key (ps)" $tns
+}
+sta::redirect_string_begin
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set timing [sta::redirect_string_end]
+write_stage_report $reports/route.txt \
+    "Routing of $flow_top, both corners with 5% derates, extracted parasitics" $figures \
+    [join [concat $global_slack {""} [list $timing]] \n]

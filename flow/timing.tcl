@@ -1,0 +1,95 @@
+# Timing and size reports after the clock tree
+
+# Corners timed and repaired from the clock tree on
+set flow_corners {ss ff}
+
+# Extraction rules, the kit's only set
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# Read both corners' Liberty, the wire model and the functional constraints
+# The constraints are read once the tree is built, so that the port budgets
+# count from the registers' mean clock arrival. The parasitics must be there
+# first, since the arrival is measured on them.
+proc read_built_design {parasitics} {
+    read_db $::env(FLOW_IN)
+    read_platform_liberty $::flow_corners
+    set_platform_rc
+    if {$parasitics eq "placement"} {
+        estimate_parasitics -placement
+    } elseif {$parasitics ne ""} {
+        foreach corner $::flow_corners {
+            read_spef -corner $corner $parasitics
+        }
+    }
+    set ::clock_tree_built 1
+    read_sdc flow/constraints/func.sdc
+    set_propagated_clock [all_clocks]
+}
+
+# Worst slack and TNS of setup and hold at each corner, in ps
+proc corner_slack {} {
+    set figures {}
+    foreach corner $::flow_corners {
+        set scene [sta::find_scene $corner]
+        foreach {check side} {setup max hold min} {
+            dict set figures $corner $check wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            dict set figures $corner $check tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+        }
+    }
+    return $figures
+}
+
+# Print the slack of each corner with a label, and return the lines
+proc report_corner_slack {label} {
+    set lines {}
+    dict for {corner checks} [corner_slack] {
+        dict for {check values} $checks {
+            lappend lines [format "%s: %s %s WNS %.1f ps, TNS %.1f ps" $label $corner $check \
+                [dict get $values wns] [dict get $values tns]]
+        }
+    }
+    puts [join $lines \n]
+    return $lines
+}
+
+# Count standard cells, their area and the SLVT share, without physical-only cells
+proc cell_summary {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cells 0
+    set slvt 0
+    set area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $size}]
+            continue
+        }
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            continue
+        }
+        incr cells
+        set area [expr {$area + $size}]
+        if {[string match $::slvt_cells [$master getName]]} {
+            incr slvt
+        }
+    }
+    return [dict create cells $cells area $area macro_area $macro_area slvt_pct [expr {100.0 * $slvt / $cells}]]
+}
+
+# Write a stage report: a title, figures as name and value, then free text
+proc write_stage_report {file title figures {text ""}} {
+    set channel [open $file w]
+    puts $channel $title
+    puts $channel ""
+    foreach {name value} $figures {
+        puts $channel [format "%-40s %s" $name $value]
+    }
+    if {$text ne ""} {
+        puts $channel ""
+        puts $channel $text
+    }
+    close $channel
+}
