@@ -80,3 +80,18 @@ that followed (1,808 s, 3.2 GB peak), the drop analysis after the database
 printed nothing and wrote no report, although the session ended with status
 0. That is unexplained, and no drop figure after the tree comes from the
 stage yet.
+
+The same ``analyze_drop`` was then run by hand in a session of its own on
+the stage's database, with the slow corner alone and the constraints read
+on the built tree::
+
+    analyze_drop: activity 0.043 gives 46.0 mW in cells and 44.0 mW in macros
+    Rail    Drop (mV)   Drop (%) Limit (mV)
+    VDD         15.14      2.162      14.00
+    VSS          9.51      1.359      14.00
+
+With the clock buffered, the snapshot clock gate no longer sets the figure.
+The worst point of both rails is now the supply pin of the bitmap macro BM3
+(``u_context_lookup.g_bitmap[3]``) at the east end of the south leg, and the
+worst cell reads 8.8 mV. VDD still misses 2% by 1.1 mV there, so the straps
+over the bitmap row need to be denser.
