@@ -20,11 +20,15 @@ mutants-1      ce32007    RTL mutants      -        -        -      -         - 
 topk-1         b2dd421    unit placement   +79.9    0        -      -         -     2,362         loop only, K = 96 with unit clock tree; 15,049 cells at 48
 synth-2        b2dd421    synthesis        +61.2    0        -9.1   -         -     26,779        116,065 cells at K = 48
 context-1      508b794    synthesis        +40.9    0        -9.1   -         -     26,768        115,626 cells at K = 48, lookup crossings registered
+place-5        25333a7    placement        -261.8   -164.0   -      -         -     30,998        repair in 12 min, stage 22 min, drop 3.1%
+cts-1          c9e0be2    clock tree       -267.2   -194.7   -0.7   -         -     32,470        13,545 hold buffers, FF hold -0.7 ps
 ============== ========== ================ ======== ======== ====== ========= ===== ============= ==============================
 
 Synthesis figures are from OpenSTA with ideal clocks and no wire load, and
-those of place-3 from placement parasitics before any repair. The area
-counts the synthesized standard cells and the macros. Runs synth-1 to
+those of place-3 from placement parasitics before any repair. From run cts-1
+on, the hold figure is the worst at the fast corner. The area counts the
+standard cells at the stage reached (synthesized cells up to place-3) and
+the macros. Runs synth-1 to
 place-3 used the RTL at K = 64; commit b4ba973 sets K = 48.
 
 Run synth-2 is the whole design after the rework of the top-K list,
