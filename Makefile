@@ -5,7 +5,7 @@ BUILD := build/$(TOP)
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
-THREADS := 4
+THREADS := 8
 
 PYTHON_EXE ?= python3
 FLOW_HOME ?= /opt/orfs/flow
@@ -14,7 +14,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-check floorplan scan pdn global_place scan_stitch place cts route finish gds views \
-	check-vt early check-floorplan scan-sim xprop-sim signoff signoff-run bench ci clean FORCE
+	check-vt early check-floorplan signoff signoff-run bench ci clean FORCE
 
 all: gds views
 
@@ -228,19 +228,10 @@ check-floorplan: $(CHECK_DB)
 early: $(EARLY_DB)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(EARLY_DB)
 
-# Scan shift and four-state simulations
-scan-sim:
-	@echo "scan-sim: FAILED, the scan shift simulation is not written yet"
-	@exit 1
-
-xprop-sim:
-	@echo "xprop-sim: FAILED, the four-state simulation is not written yet"
-	@exit 1
-
 # Full sign-off on the final layout, then the project's own checks
 # Every step runs, so that one failure still lets the others report. The
 # floorplan check takes the routed database, since fill counts as area.
-SIGNOFF_STEPS := signoff-run check-vt check-floorplan scan-sim xprop-sim
+SIGNOFF_STEPS := signoff-run check-vt check-floorplan scan-shift-sim four-state-sim
 
 signoff: gds views
 	@passed=0; failed=0; \
@@ -248,7 +239,7 @@ signoff: gds views
 		echo "signoff: $$step"; \
 		database=$(BUILD)/final.odb; \
 		[ $$step = check-floorplan ] && database=$(BUILD)/9_route.odb; \
-		if $(MAKE) --no-print-directory $$step CHECK_DB=$$database; then \
+		if $(MAKE) --no-print-directory $$step CHECK_DB=$$database SCAN_DB=$(BUILD)/final.odb; then \
 			echo "signoff: $$step passed"; passed=$$((passed + 1)); \
 		else \
 			echo "signoff: $$step FAILED"; failed=$$((failed + 1)); \
@@ -297,9 +288,11 @@ FORCE:
 # Scan shift and four-state simulations
 .PHONY: scan-shift-sim four-state-sim
 
-scan-shift-sim: $(BUILD)/6_scan_stitch.odb
+SCAN_DB ?= $(BUILD)/6_scan_stitch.odb
+
+scan-shift-sim: $(SCAN_DB)
 	@mkdir -p $(LOGS)
-	scripts/scan_shift_sim.sh $(BUILD)/6_scan_stitch.odb $(REPORTS)/scan_chains.txt 2>&1 | tee $(LOGS)/scan_shift_sim.log
+	scripts/scan_shift_sim.sh $(SCAN_DB) $(REPORTS)/scan_chains.txt 2>&1 | tee $(LOGS)/scan_shift_sim.log
 
 four-state-sim: $(BUILD)/1_synth.v
 	@mkdir -p $(LOGS)

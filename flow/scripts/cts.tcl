@@ -18,18 +18,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 set_dont_use $dont_use_cells
 
-# Buffer the scan enable
-# The functional constraints hold scan_en at 0, which leaves its net out of
-# buffer_ports and repair_design, so the port alone drove all 17,900 scan
-# flip-flops after placement (run place-4). The case analysis is lifted while
-# the design is repaired, without SLVT as in placement.
-estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-set_dont_use $slvt_cells
-repair_design
-unset_dont_use $slvt_cells
-set_case_analysis 0 [get_ports scan_en]
-
 # Take the macros' clock pins off their nets
 # The tree builder would give the macros a tree of their own and clock them
 # well before the flip-flops around them, which costs hold buffers on every

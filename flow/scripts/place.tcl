@@ -23,9 +23,14 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 
 # Repair slew, load and fanout without SLVT
+# The functional constraints hold scan_en at 0, which leaves its net out of
+# buffer_ports and repair_design, so the port alone drove every scan
+# flip-flop (run cts-1). The case analysis is lifted for the repair.
+unset_case_analysis [get_ports scan_en]
 set_dont_use $slvt_cells
 repair_design
 unset_dont_use $slvt_cells
+set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup at the slow corner in rounds, within a time budget
 # One unbounded repair_timing ran past 25 minutes at this size with the RTL
