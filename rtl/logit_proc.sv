@@ -42,27 +42,42 @@ module logit_proc #(
 
     // Resets
     logic core_reset;
+    logic core_reset_early;
     logic fabric_reset_core;
     logic core_reset_fabric;
     logic crossing_reset_core;
     logic crossing_reset_fabric;
 
     reset_sync u_core_reset (
-        .clk       (clk),
-        .reset_n_in(rst_n),
-        .reset_out (core_reset)
+        .clk        (clk),
+        .reset_n_in (rst_n),
+        .reset_out  (core_reset),
+        .reset_early(core_reset_early)
     );
+
+    // Copy the core reset for the candidate port's gates
+    // The copy takes the same input as the last synchronizer stage, so it
+    // equals core_reset in every cycle. Its own register keeps the gates off
+    // the core reset's buffer tree, which spans the die. keep stops synthesis
+    // from merging it back into the synchronizer.
+    (* keep *) logic candidate_port_reset;
+
+    always_ff @(posedge clk) begin
+        candidate_port_reset <= core_reset_early;
+    end
 
     reset_sync u_fabric_reset_core (
         .clk       (clk),
         .reset_n_in(hresetn),
-        .reset_out (fabric_reset_core)
+        .reset_out (fabric_reset_core),
+        .reset_early()
     );
 
     reset_sync u_core_reset_fabric (
         .clk       (hclk),
         .reset_n_in(rst_n),
-        .reset_out (core_reset_fabric)
+        .reset_out (core_reset_fabric),
+        .reset_early()
     );
 
     assign crossing_reset_core = core_reset | fabric_reset_core;
@@ -507,7 +522,7 @@ module logit_proc #(
     ) u_candidate_emit (
         .clk                 (clk),
         .core_reset          (core_reset),
-        .port_reset          (core_reset),
+        .port_reset          (candidate_port_reset),
         .snap_valid          (snap_valid),
         .snap_entry          (snap_entry),
         .snap_key            (snap_key),

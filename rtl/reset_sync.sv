@@ -3,7 +3,8 @@
 module reset_sync (
     input  logic clk,
     input  logic reset_n_in,
-    output logic reset_out
+    output logic reset_out,
+    output logic reset_early
 );
 
     logic [1:0] release_stage;
@@ -24,5 +25,6 @@ module reset_sync (
     end
 
     assign reset_out = reset_stage[1];
+    assign reset_early = reset_stage[0];
 
 endmodule
