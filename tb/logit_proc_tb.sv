@@ -1144,6 +1144,57 @@ module logit_proc_tb;
             submit(job, set);
         endtask
 
+        // Survivors with token bit 15 set, through every queue entry. Each node has 43 unmasked logits from token
+        // 32,768 on, all of which must leave, so six nodes of 44 queue entries cover each of the 128 entries at
+        // least once with a survivor, wherever the queue pointer starts.
+        task submit_high_tokens(node_config_t set);
+            node_job job;
+            int      masked_left;
+            int      lane;
+
+            for (int i = 0; i < 6; i++) begin
+                job = new($sformatf("high tokens %0d", i), 6'(24 + i), 4102);
+                for (int t = 32768; t < 32816; t++) begin
+                    job.set_logit(t, random_logit(127, 129), 1'b0);
+                end
+                masked_left = 5;
+                while (masked_left > 0) begin
+                    lane = 32768 + random_below(48);
+                    if (!job.masked(lane)) begin
+                        job.set_logit(lane, job.logit(lane), 1'b1);
+                        masked_left--;
+                    end
+                end
+                submit(job, set);
+            end
+        endtask
+
+        // Step a value down by encoding steps
+        function logic [15:0] below(logic [15:0] value, int steps);
+            return value[15] ? value + 16'(steps) : value - 16'(steps);
+        endfunction
+
+        // Chunk references whose exponents step by one to four, positive and negative, with the larger one at
+        // 512 or more so that the shift is aligned to it
+        task submit_reference_steps(node_config_t set);
+            node_job     job;
+            logic [15:0] previous_max[$];
+            logic [15:0] current_max[$];
+
+            previous_max = {16'h4580, 16'h4500, 16'h45FF, 16'hC600, 16'hC680, 16'hC580};
+            current_max = {16'h4600, 16'h4680, 16'h4600, 16'hC400, 16'hC500, 16'hC400};
+            foreach (previous_max[i]) begin
+                job = new($sformatf("reference step %04h to %04h", previous_max[i], current_max[i]), 6'(35 + i), 1030);
+                // Put the maximum and seven lower values in each chunk
+                for (int t = 0; t < 8; t++) begin
+                    job.set_logit(3 + 97 * t, below(previous_max[i], t), 1'b0);
+                    job.set_logit(4096 + 5 + 61 * t, below(previous_max[i], 2 * t), 1'b0);
+                    job.set_logit(8192 + 3 + 5 * t, below(current_max[i], t), 1'b0);
+                end
+                submit(job, set);
+            end
+        endtask
+
         // Cases R4 and K unmasked, with sums worked by hand
         task submit_review_cases(node_config_t unit);
             node_job job;
@@ -1231,6 +1282,14 @@ module logit_proc_tb;
             set = make_config(16'h3F80, 16'h3F80, 16'h3F80, 17'h10000);
             write_config(set);
             submit_ties(set);
+            drain();
+
+            $display("cases: reference steps across exponents, p of 1.0");
+            submit_reference_steps(set);
+            drain();
+
+            $display("cases: survivors with token bit 15 through every queue entry, p of 1.0");
+            submit_high_tokens(set);
             drain();
 
             $display("cases: p of 0");
