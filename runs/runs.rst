@@ -25,6 +25,7 @@ cts-1          c9e0be2    clock tree       -267.2   -194.7   -0.7   -         - 
 bench-2        50de7c5    RTL bench        -        -        -      -         -     -             7.8582 (K = 48), 7.8093 (K = 96), mutants 27/30 and 20/20
 place-6        002e2c3    placement        -114.1   -8.5     -      -         -     28,723        101,408 synthesized cells, 113,646 placed, drop 4.3%
 bench-3        de0a8e5    RTL mutants      -        -        -      -         -     -             29 of 30 and 20 of 20 caught
+cts-2          002e2c3    clock tree       -103.4   -8.4     -79.6  -         -     30,475        15,862 hold buffers at the limit, skew up to 286 ps
 ============== ========== ================ ======== ======== ====== ========= ===== ============= ==============================
 
 Synthesis figures are from OpenSTA with ideal clocks and no wire load, and
