@@ -100,8 +100,8 @@ Cycle        Bitmap side (south-east channels)             West side
 ============ ============================================= ===================
 0            beat on ``beat_*``                            ancestor read
 1            request registers, bitmap read, count select  ancestor row loaded
-2            eight bits selected into ``context_flags``    8 x 15 compares into ``ancestor_hits``
-3                                                          ``lane_penalized`` = ``context_flags`` OR ``ancestor_hits``
+2            eight bits selected into ``context_flags``    15 compares into ``match_kept``
+3                                                          ``lane_penalized`` = ``context_flags`` OR matches by lane
 ============ ============================================= ===================
 
 The request registers (``request_valid``, ``request_index``,
@@ -123,8 +123,20 @@ beats. It is meant to be placed beside the compares in the west strip
 rather than within 20 um of the macro, because the compares that it feeds
 are too deep to share a cycle with the wire.
 
+Each of the 15 ancestors is compared with the beat's index in cycle 2, and
+the match (already ANDed with its enable) is registered in ``match_kept``
+together with the ancestor's lane in ``match_lane``. The OR of the matches
+by lane is made in cycle 3, ahead of ``lane_penalized``. The compare reads
+its own copy of the index, ``compare_index``, which loads only when a beat
+is in stage 1. Without that enable, synthesis merges it with the bitmap
+slot registers (both take the same index), and the compare then shares a
+register with the 128-bit word select. Note that ``(* keep *)`` on the
+register's net does not stop that merge.
+
 The lane stage also registers ``lane_triple``, three times each logit's
-significand (subnormals as zero), for the first stage of the scale lanes.
+significand (subnormals as zero), for the first stage of the scale lanes,
+and ``lane_negative``, a copy of each logit's sign bit that loads only with
+a valid beat. The copy drives the factor select of the scale lanes alone.
 
 The macros' output registers for the host (one bitmap word per bitmap
 macro, and ``host_row``), ``kept_word``, ``ancestor_row``, the host request
@@ -152,7 +164,10 @@ Two-stage pipeline. Selects the factor, multiplies with round to nearest
 even, applies the special cases and the mask, and gives the scaled BF16 and
 its key as the specification defines. Three times the logit's significand
 comes with the beat from ``context_lookup`` (``lane_triple``, 10 bits per
-lane), so the first stage starts with the factor select. It reduces the
+lane), so the first stage starts with the factor select. The select
+between the two penalized factors takes the sign from ``negative`` rather
+than ``logit[15]``, which keeps its 16 loads off the logit's own buffer
+tree. Both are equal in every valid beat. The first stage reduces the
 partial products to two rows, adds the low halves, adds the high halves
 with 0, 1 and 2, and keeps the sum and its successor for the low carry.
 The second stage
@@ -169,7 +184,9 @@ ingress credits guarantee that it is free. Beat ``in_index[7:0]`` is written
 at that word of the quarter. A chunk ends on ``in_index[8:0] = 511`` or on
 ``in_last``. The unit keeps the chunk's maximum key, the node's running
 maximum and the count of unmasked keys (``key != 0``) of the node,
-saturating at ``K + 1``.
+saturating at ``K + 1``. The largest key of each half beat is found with
+its six compares side by side, which pick the winner one-hot, so a single
+compare sits between the scale lanes' key registers and ``beat_max``.
 
 The reader issues a chunk's first read five cycles after its last word is
 written, because the maximum, the ceiling and the shift are pipelined, once
@@ -184,6 +201,12 @@ node's previous chunk, else 0), ``read_chunk_first``, ``read_chunk_last``,
 ``read_unmasked`` (the node's count, valid on a node-ending chunk). When
 the reader has read the last word that it needs from a quarter it pulses
 ``quarter_free``.
+
+A pending chunk holds its rise (``rise``, ``rise_size``) and window level
+rather than the shift. The limit of 48 and the scaling by the level are
+applied between ``read_chunk`` and the access register, where the chunk
+waits a cycle in any case. The aligned stage then ends after the
+subtraction.
 
 exp2_lane
 ~~~~~~~~~

@@ -46,13 +46,12 @@ module chunk_store #(
         logic                  node_end;
         logic [15:0]           reference;
         logic                  has_reference;
+        logic                  rise;
+        logic [9:0]            rise_size;
+        logic [2:0]            level;
         logic [5:0]            shift;
         logic [COUNT_BITS-1:0] unmasked;
     } chunk_t;
-
-    function automatic logic [15:0] larger(input logic [15:0] a, input logic [15:0] b);
-        return (a > b) ? a : b;
-    endfunction
 
     // Writer: a beat whose index starts a quarter takes the next quarter of the ring
     logic       write_opens;
@@ -93,18 +92,39 @@ module chunk_store #(
         end
     end
 
-    // Largest two keys of the beat, and its unmasked count
-    logic [15:0] pair_max [4];
+    // Largest key of each half of the beat, and its unmasked count. The six
+    // compares of a half run side by side and pick the winner one-hot.
     logic [15:0] half_max [2];
     logic [3:0]  beat_unmasked;
 
+    for (genvar half = 0; half < 2; half++) begin : g_half
+        logic [15:0] half_key [4];
+        logic [3:0]  wins;
+
+        for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+            assign half_key[lane] = in_key[64*half+16*lane +: 16];
+        end
+
+        always_comb begin
+            for (int lane = 0; lane < 4; lane++) begin
+                wins[lane] = 1'b1;
+                for (int other = 0; other < 4; other++) begin
+                    if (other < lane && !(half_key[lane] > half_key[other])) begin
+                        wins[lane] = 1'b0;
+                    end
+                    if (other > lane && half_key[other] > half_key[lane]) begin
+                        wins[lane] = 1'b0;
+                    end
+                end
+            end
+            half_max[half] = 16'd0;
+            for (int lane = 0; lane < 4; lane++) begin
+                half_max[half] = half_max[half] | (half_key[lane] & {16{wins[lane]}});
+            end
+        end
+    end
+
     always_comb begin
-        for (int pair = 0; pair < 4; pair++) begin
-            pair_max[pair] = larger(in_key[32*pair +: 16], in_key[32*pair+16 +: 16]);
-        end
-        for (int half = 0; half < 2; half++) begin
-            half_max[half] = larger(pair_max[2*half], pair_max[2*half+1]);
-        end
         beat_unmasked = 4'd0;
         for (int lane = 0; lane < 8; lane++) begin
             beat_unmasked = beat_unmasked + {3'd0, in_key[16*lane +: 16] != 16'd0};
@@ -140,6 +160,9 @@ module chunk_store #(
         // Reference, shift and count come from later stages
         beat_chunk.reference <= 16'd0;
         beat_chunk.has_reference <= 1'b0;
+        beat_chunk.rise <= 1'b0;
+        beat_chunk.rise_size <= 10'd0;
+        beat_chunk.level <= 3'd0;
         beat_chunk.shift <= 6'd0;
         beat_chunk.unmasked <= '0;
     end
@@ -318,9 +341,6 @@ module chunk_store #(
     logic [9:0]  value_sum;
     logic        rise;
     logic [9:0]  rise_size;
-    logic [5:0]  rise_limit;
-    logic [5:0]  rise_scaled;
-    logic [5:0]  chunk_shift;
 
     for (genvar side = 0; side < 2; side++) begin : g_window
         assign window_value[side] = {aligned_significand[side], 1'b0} >> aligned_shift[side];
@@ -353,32 +373,6 @@ module chunk_store #(
         endcase
     end
 
-    // Compare the unscaled rise with 48 / 2^L rounded up, so that the
-    // scaling shift is off the saturation test
-    always_comb begin
-        case (aligned_level)
-            3'd0: rise_limit = 6'd48;
-            3'd1: rise_limit = 6'd24;
-            3'd2: rise_limit = 6'd12;
-            3'd3: rise_limit = 6'd6;
-            3'd4: rise_limit = 6'd3;
-            3'd5: rise_limit = 6'd2;
-            default: rise_limit = 6'd0;
-        endcase
-    end
-
-    assign rise_scaled = rise_size[5:0] << aligned_level;
-
-    always_comb begin
-        if (!aligned_wanted || !rise) begin
-            chunk_shift = 6'd0;
-        end else if (rise_size >= {4'd0, rise_limit}) begin
-            chunk_shift = 6'd48;
-        end else begin
-            chunk_shift = rise_scaled;
-        end
-    end
-
     // Chunks ready to read, in order
     chunk_t     pending [4];
     logic [1:0] pending_head;
@@ -405,7 +399,9 @@ module chunk_store #(
         end
         if (pending_push) begin
             pending[pending_tail] <= aligned_chunk;
-            pending[pending_tail].shift <= chunk_shift;
+            pending[pending_tail].rise <= aligned_wanted && rise;
+            pending[pending_tail].rise_size <= rise_size;
+            pending[pending_tail].level <= aligned_level;
         end
     end
 
@@ -499,6 +495,39 @@ module chunk_store #(
         end
     end
 
+    // Finish the shift beside the reader, where the chunk waits a cycle
+    // anyway. The pending write ends at the rise, which leaves the aligned
+    // stage the shifter and the subtraction only.
+    logic [5:0] rise_limit;
+    logic [5:0] rise_scaled;
+    logic [5:0] chunk_shift;
+
+    // Compare the unscaled rise with 48 / 2^L rounded up, so that the
+    // scaling shift is off the saturation test
+    always_comb begin
+        case (read_chunk.level)
+            3'd0: rise_limit = 6'd48;
+            3'd1: rise_limit = 6'd24;
+            3'd2: rise_limit = 6'd12;
+            3'd3: rise_limit = 6'd6;
+            3'd4: rise_limit = 6'd3;
+            3'd5: rise_limit = 6'd2;
+            default: rise_limit = 6'd0;
+        endcase
+    end
+
+    assign rise_scaled = read_chunk.rise_size[5:0] << read_chunk.level;
+
+    always_comb begin
+        if (!read_chunk.rise) begin
+            chunk_shift = 6'd0;
+        end else if (read_chunk.rise_size >= {4'd0, rise_limit}) begin
+            chunk_shift = 6'd48;
+        end else begin
+            chunk_shift = rise_scaled;
+        end
+    end
+
     // Tag of each word beside the macro access and the output register
     logic         access_valid;
     logic         access_first;
@@ -518,6 +547,7 @@ module chunk_store #(
         access_first <= read_first_word;
         access_last <= word_ends_chunk;
         access_chunk <= read_chunk;
+        access_chunk.shift <= chunk_shift;
         output_select <= macro_read;
         read_chunk_first <= access_first;
         read_chunk_last <= access_last;

@@ -33,6 +33,7 @@ module context_lookup (
     output logic [79:0]  lane_triple,
     output logic [7:0]   lane_mask,
     output logic [7:0]   lane_penalized,
+    output logic [7:0]   lane_negative,
     output logic [5:0]   lane_node,
     output logic [13:0]  lane_index,
     output logic         lane_first,
@@ -411,35 +412,46 @@ module context_lookup (
 
     // Compare the tokens with the node's first count ancestors. The kept
     // compare results make the enables, which come from the far end of the
-    // die, meet only the AND and the OR tree of each lane.
+    // die, meet only the AND of each ancestor.
+    // The compare takes its own copy of the index. Its enable keeps synthesis
+    // from merging it with the bitmap slot registers, whose select fanout
+    // would otherwise sit on the compare.
     logic [13:0]            compare_index;
     (* keep *) logic [14:0] ancestor_equal;
     logic [14:0]            ancestor_match;
-    logic [2:0]  ancestor_lane [15];
-    logic [7:0]  ancestor_found;
-    logic [7:0]  ancestor_hits;
+    logic [14:0]            match_kept;
+    logic [2:0]             match_lane [15];
+    logic [7:0]             ancestor_found;
 
-    assign compare_index = stage_beat[LATENCY-2].index;
+    always_ff @(posedge clk) begin
+        if (stage_valid[1]) begin
+            compare_index <= stage_beat[1].index;
+        end
+    end
 
     for (genvar ancestor = 0; ancestor < 15; ancestor++) begin : g_ancestor
         assign ancestor_equal[ancestor] = (ancestor_row[17*ancestor+3 +: 14] == compare_index);
         assign ancestor_match[ancestor] = ancestor_equal[ancestor] && ancestor_enable[ancestor];
-        assign ancestor_lane[ancestor] = ancestor_row[17*ancestor +: 3];
+    end
+
+    // Register the matches and their lanes, and fold them into lanes in the
+    // next stage
+    always_ff @(posedge clk) begin
+        match_kept <= ancestor_match;
+        for (int ancestor = 0; ancestor < 15; ancestor++) begin
+            match_lane[ancestor] <= ancestor_row[17*ancestor +: 3];
+        end
     end
 
     always_comb begin
         ancestor_found = 8'd0;
         for (int ancestor = 0; ancestor < 15; ancestor++) begin
             for (int lane = 0; lane < 8; lane++) begin
-                if (ancestor_match[ancestor] && ancestor_lane[ancestor] == 3'(lane)) begin
+                if (match_kept[ancestor] && match_lane[ancestor] == 3'(lane)) begin
                     ancestor_found[lane] = 1'b1;
                 end
             end
         end
-    end
-
-    always_ff @(posedge clk) begin
-        ancestor_hits <= ancestor_found;
     end
 
     // Lane outputs, and the node's factors and p taken at its first beat.
@@ -472,11 +484,22 @@ module context_lookup (
         lane_data <= lookup_beat.data;
         lane_triple <= beat_triple;
         lane_mask <= lookup_beat.mask;
-        lane_penalized <= context_flags | ancestor_hits;
+        lane_penalized <= context_flags | ancestor_found;
         lane_node <= lookup_beat.node;
         lane_index <= lookup_beat.index;
         lane_first <= lookup_beat.first;
         lane_last <= lookup_beat.last;
+    end
+
+    // Copy the logit signs for the factor select of the scale lanes. The
+    // enable keeps synthesis from merging the copy into lane_data, which
+    // carries the rest of the lane's loads.
+    always_ff @(posedge clk) begin
+        if (stage_valid[LATENCY-1]) begin
+            for (int lane = 0; lane < 8; lane++) begin
+                lane_negative[lane] <= lookup_beat.data[16*lane+15];
+            end
+        end
     end
 
     logic factor_clk;

@@ -222,6 +222,7 @@ module logit_proc #(
     logic [79:0]  lane_triple;
     logic [7:0]   lane_mask;
     logic [7:0]   lane_penalized;
+    logic [7:0]   lane_negative;
     logic [5:0]   lane_node;
     logic [13:0]  lane_index;
     logic         lane_first;
@@ -260,6 +261,7 @@ module logit_proc #(
         .lane_triple             (lane_triple),
         .lane_mask               (lane_mask),
         .lane_penalized          (lane_penalized),
+        .lane_negative           (lane_negative),
         .lane_node               (lane_node),
         .lane_index              (lane_index),
         .lane_first              (lane_first),
@@ -302,6 +304,7 @@ module logit_proc #(
             .logit_triple  (lane_triple[10*lane +: 10]),
             .masked        (lane_mask[lane]),
             .penalized     (lane_penalized[lane]),
+            .negative      (lane_negative[lane]),
             .factor_plain  (node_factor_plain),
             .factor_pen_pos(node_factor_pen_pos),
             .factor_pen_neg(node_factor_pen_neg),

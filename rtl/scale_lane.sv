@@ -10,6 +10,7 @@ module scale_lane #(
     input  logic [9:0]          logit_triple,
     input  logic                masked,
     input  logic                penalized,
+    input  logic                negative,
     input  logic [15:0]         factor_plain,
     input  logic [15:0]         factor_pen_pos,
     input  logic [15:0]         factor_pen_neg,
@@ -23,13 +24,14 @@ module scale_lane #(
         return (a & b) | (a & c) | (b & c);
     endfunction
 
-    // Stage 1: select the factor by penalty and by the logit's sign
+    // Stage 1: select the factor by penalty and by the logit's sign, the
+    // sign taken from its own copy, which equals logit[15] in every valid beat
     logic [15:0] factor;
 
     always_comb begin
         if (!penalized) begin
             factor = factor_plain;
-        end else if (logit[15]) begin
+        end else if (negative) begin
             factor = factor_pen_neg;
         end else begin
             factor = factor_pen_pos;
