@@ -101,7 +101,7 @@ Cycle        Bitmap side (south-east channels)             West side
 0            beat on ``beat_*``                            ancestor read
 1            request registers, bitmap read, count select  ancestor row loaded
 2            eight bits selected into ``context_flags``    15 compares into ``match_kept``
-3                                                          ``lane_penalized`` = ``context_flags`` OR matches by lane
+3                                                          penalty = ``context_flags`` OR matches by lane, factor select into ``lane_factor``
 ============ ============================================= ===================
 
 The request registers (``request_valid``, ``request_index``,
@@ -126,27 +126,29 @@ are too deep to share a cycle with the wire.
 Each of the 15 ancestors is compared with the beat's index in cycle 2, and
 the match (already ANDed with its enable) is registered in ``match_kept``
 together with the ancestor's lane in ``match_lane``. The OR of the matches
-by lane is made in cycle 3, ahead of ``lane_penalized``. The compare reads
+by lane is made in cycle 3, and gives each lane's penalty. The compare reads
 its own copy of the index, ``compare_index``, which loads only when a beat
 is in stage 1. Without that enable, synthesis merges it with the bitmap
 slot registers (both take the same index), and the compare then shares a
 register with the 128-bit word select. Note that ``(* keep *)`` on the
 register's net does not stop that merge.
 
-The lane stage also registers ``lane_triple``, three times each logit's
-significand (subnormals as zero), for the first stage of the scale lanes,
-and ``lane_negative``, a copy of each logit's sign bit that loads only with
-a valid beat. The copy drives the factor select of the scale lanes alone.
+The lane stage also registers two inputs of the scale lanes' first stage:
+``lane_triple``, three times each logit's significand (subnormals as zero),
+and ``lane_factor``, each lane's factor (16 bits per lane). The factor is
+selected by the penalty and by the logit's sign from the node's factors. A
+node's first beat selects from the committed set, which the node registers
+load at the same edge.
 
 The macros' output registers for the host (one bitmap word per bitmap
 macro, and ``host_row``), ``kept_word``, ``ancestor_row``, the host request
 and the node's factors each load through their own ``clock_gate``.
 
 ``node_factor_*`` and ``node_p`` are loaded from the committed set when a
-node's first beat leaves the unit (``lane_first``), are valid with every
-beat of that node. ``commit_taken`` is high in the cycle before the edge
-that loads them, so that a commit in that same cycle stays pending for the
-next node.
+node's first beat leaves the unit (``lane_first``), and are valid with every
+beat of that node. Only ``node_p`` leaves the unit. ``commit_taken`` is
+high in the cycle before the edge that loads them, so that a commit in that
+same cycle stays pending for the next node.
 
 Host port: ``host_mem_request`` is held with its payload until
 ``host_mem_ack`` pulses for one cycle, with ``host_mem_rdata`` in that cycle.
@@ -160,14 +162,12 @@ which the datapath does not read that macro.
 scale_lane
 ~~~~~~~~~~
 
-Two-stage pipeline. Selects the factor, multiplies with round to nearest
+Two-stage pipeline. Multiplies the logit by its factor with round to nearest
 even, applies the special cases and the mask, and gives the scaled BF16 and
 its key as the specification defines. Three times the logit's significand
 comes with the beat from ``context_lookup`` (``lane_triple``, 10 bits per
-lane), so the first stage starts with the factor select. The select
-between the two penalized factors takes the sign from ``negative`` rather
-than ``logit[15]``, which keeps its 16 loads off the logit's own buffer
-tree. Both are equal in every valid beat. The first stage reduces the
+lane), and so does the factor (``lane_factor``), so the first stage starts
+with the operand decode and the partial products. It reduces the
 partial products to two rows, adds the low halves, adds the high halves
 with 0, 1 and 2, and keeps the sum and its successor for the low carry.
 The second stage

@@ -32,15 +32,11 @@ module context_lookup (
     output logic [127:0] lane_data,
     output logic [79:0]  lane_triple,
     output logic [7:0]   lane_mask,
-    output logic [7:0]   lane_penalized,
-    output logic [7:0]   lane_negative,
+    output logic [127:0] lane_factor,
     output logic [5:0]   lane_node,
     output logic [13:0]  lane_index,
     output logic         lane_first,
     output logic         lane_last,
-    output logic [15:0]  node_factor_plain,
-    output logic [15:0]  node_factor_pen_pos,
-    output logic [15:0]  node_factor_pen_neg,
     output logic [16:0]  node_p
 );
 
@@ -484,20 +480,36 @@ module context_lookup (
         lane_data <= lookup_beat.data;
         lane_triple <= beat_triple;
         lane_mask <= lookup_beat.mask;
-        lane_penalized <= context_flags | ancestor_found;
         lane_node <= lookup_beat.node;
         lane_index <= lookup_beat.index;
         lane_first <= lookup_beat.first;
         lane_last <= lookup_beat.last;
     end
 
-    // Copy the logit signs for the factor select of the scale lanes. The
-    // enable keeps synthesis from merging the copy into lane_data, which
-    // carries the rest of the lane's loads.
+    // Select each lane's factor here rather than in the scale lanes, by the
+    // penalty and by the logit's sign. A node's first beat takes the
+    // committed set, which the node registers load at the same edge.
+    logic [15:0] node_factor_plain;
+    logic [15:0] node_factor_pen_pos;
+    logic [15:0] node_factor_pen_neg;
+    logic [15:0] factor_plain;
+    logic [15:0] factor_pen_pos;
+    logic [15:0] factor_pen_neg;
+    logic [7:0]  penalized;
+
+    assign factor_plain = commit_taken ? committed_factor_plain : node_factor_plain;
+    assign factor_pen_pos = commit_taken ? committed_factor_pen_pos : node_factor_pen_pos;
+    assign factor_pen_neg = commit_taken ? committed_factor_pen_neg : node_factor_pen_neg;
+    assign penalized = context_flags | ancestor_found;
+
     always_ff @(posedge clk) begin
-        if (stage_valid[LATENCY-1]) begin
-            for (int lane = 0; lane < 8; lane++) begin
-                lane_negative[lane] <= lookup_beat.data[16*lane+15];
+        for (int lane = 0; lane < 8; lane++) begin
+            if (!penalized[lane]) begin
+                lane_factor[16*lane +: 16] <= factor_plain;
+            end else if (lookup_beat.data[16*lane+15]) begin
+                lane_factor[16*lane +: 16] <= factor_pen_neg;
+            end else begin
+                lane_factor[16*lane +: 16] <= factor_pen_pos;
             end
         end
     end

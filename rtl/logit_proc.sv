@@ -221,15 +221,11 @@ module logit_proc #(
     logic [127:0] lane_data;
     logic [79:0]  lane_triple;
     logic [7:0]   lane_mask;
-    logic [7:0]   lane_penalized;
-    logic [7:0]   lane_negative;
+    logic [127:0] lane_factor;
     logic [5:0]   lane_node;
     logic [13:0]  lane_index;
     logic         lane_first;
     logic         lane_last;
-    logic [15:0]  node_factor_plain;
-    logic [15:0]  node_factor_pen_pos;
-    logic [15:0]  node_factor_pen_neg;
     logic [16:0]  node_p;
 
     context_lookup u_context_lookup (
@@ -260,15 +256,11 @@ module logit_proc #(
         .lane_data               (lane_data),
         .lane_triple             (lane_triple),
         .lane_mask               (lane_mask),
-        .lane_penalized          (lane_penalized),
-        .lane_negative           (lane_negative),
+        .lane_factor             (lane_factor),
         .lane_node               (lane_node),
         .lane_index              (lane_index),
         .lane_first              (lane_first),
         .lane_last               (lane_last),
-        .node_factor_plain       (node_factor_plain),
-        .node_factor_pen_pos     (node_factor_pen_pos),
-        .node_factor_pen_neg     (node_factor_pen_neg),
         .node_p                  (node_p)
     );
 
@@ -303,11 +295,7 @@ module logit_proc #(
             .logit         (lane_data[16*lane +: 16]),
             .logit_triple  (lane_triple[10*lane +: 10]),
             .masked        (lane_mask[lane]),
-            .penalized     (lane_penalized[lane]),
-            .negative      (lane_negative[lane]),
-            .factor_plain  (node_factor_plain),
-            .factor_pen_pos(node_factor_pen_pos),
-            .factor_pen_neg(node_factor_pen_neg),
+            .factor        (lane_factor[16*lane +: 16]),
             .out_valid     (scaled_lane_valid[lane]),
             .out_tag       (tag_out[(lane == 0 ? BEAT_TAG_BITS : 1)-1:0]),
             .scaled        (scaled_value[16*lane +: 16]),

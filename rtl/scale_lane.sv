@@ -9,11 +9,7 @@ module scale_lane #(
     input  logic [15:0]         logit,
     input  logic [9:0]          logit_triple,
     input  logic                masked,
-    input  logic                penalized,
-    input  logic                negative,
-    input  logic [15:0]         factor_plain,
-    input  logic [15:0]         factor_pen_pos,
-    input  logic [15:0]         factor_pen_neg,
+    input  logic [15:0]         factor,
     output logic                out_valid,
     output logic [TAG_BITS-1:0] out_tag,
     output logic [15:0]         scaled,
@@ -24,21 +20,7 @@ module scale_lane #(
         return (a & b) | (a & c) | (b & c);
     endfunction
 
-    // Stage 1: select the factor by penalty and by the logit's sign, the
-    // sign taken from its own copy, which equals logit[15] in every valid beat
-    logic [15:0] factor;
-
-    always_comb begin
-        if (!penalized) begin
-            factor = factor_plain;
-        end else if (negative) begin
-            factor = factor_pen_neg;
-        end else begin
-            factor = factor_pen_pos;
-        end
-    end
-
-    // Decode both operands, subnormals as zero
+    // Stage 1: decode both operands, subnormals as zero
     logic       logit_zero;
     logic       logit_infinite;
     logic       logit_nan;
