@@ -32,14 +32,11 @@ module context_lookup (
     output logic [127:0] lane_data,
     output logic [79:0]  lane_triple,
     output logic [7:0]   lane_mask,
-    output logic [7:0]   lane_penalized,
+    output logic [127:0] lane_factor,
     output logic [5:0]   lane_node,
     output logic [13:0]  lane_index,
     output logic         lane_first,
     output logic         lane_last,
-    output logic [15:0]  node_factor_plain,
-    output logic [15:0]  node_factor_pen_pos,
-    output logic [15:0]  node_factor_pen_neg,
     output logic [16:0]  node_p
 );
 
@@ -411,35 +408,46 @@ module context_lookup (
 
     // Compare the tokens with the node's first count ancestors. The kept
     // compare results make the enables, which come from the far end of the
-    // die, meet only the AND and the OR tree of each lane.
+    // die, meet only the AND of each ancestor.
+    // The compare takes its own copy of the index. Its enable keeps synthesis
+    // from merging it with the bitmap slot registers, whose select fanout
+    // would otherwise sit on the compare.
     logic [13:0]            compare_index;
     (* keep *) logic [14:0] ancestor_equal;
     logic [14:0]            ancestor_match;
-    logic [2:0]  ancestor_lane [15];
-    logic [7:0]  ancestor_found;
-    logic [7:0]  ancestor_hits;
+    logic [14:0]            match_kept;
+    logic [2:0]             match_lane [15];
+    logic [7:0]             ancestor_found;
 
-    assign compare_index = stage_beat[LATENCY-2].index;
+    always_ff @(posedge clk) begin
+        if (stage_valid[1]) begin
+            compare_index <= stage_beat[1].index;
+        end
+    end
 
     for (genvar ancestor = 0; ancestor < 15; ancestor++) begin : g_ancestor
         assign ancestor_equal[ancestor] = (ancestor_row[17*ancestor+3 +: 14] == compare_index);
         assign ancestor_match[ancestor] = ancestor_equal[ancestor] && ancestor_enable[ancestor];
-        assign ancestor_lane[ancestor] = ancestor_row[17*ancestor +: 3];
+    end
+
+    // Register the matches and their lanes, and fold them into lanes in the
+    // next stage
+    always_ff @(posedge clk) begin
+        match_kept <= ancestor_match;
+        for (int ancestor = 0; ancestor < 15; ancestor++) begin
+            match_lane[ancestor] <= ancestor_row[17*ancestor +: 3];
+        end
     end
 
     always_comb begin
         ancestor_found = 8'd0;
         for (int ancestor = 0; ancestor < 15; ancestor++) begin
             for (int lane = 0; lane < 8; lane++) begin
-                if (ancestor_match[ancestor] && ancestor_lane[ancestor] == 3'(lane)) begin
+                if (match_kept[ancestor] && match_lane[ancestor] == 3'(lane)) begin
                     ancestor_found[lane] = 1'b1;
                 end
             end
         end
-    end
-
-    always_ff @(posedge clk) begin
-        ancestor_hits <= ancestor_found;
     end
 
     // Lane outputs, and the node's factors and p taken at its first beat.
@@ -472,11 +480,38 @@ module context_lookup (
         lane_data <= lookup_beat.data;
         lane_triple <= beat_triple;
         lane_mask <= lookup_beat.mask;
-        lane_penalized <= context_flags | ancestor_hits;
         lane_node <= lookup_beat.node;
         lane_index <= lookup_beat.index;
         lane_first <= lookup_beat.first;
         lane_last <= lookup_beat.last;
+    end
+
+    // Select each lane's factor here rather than in the scale lanes, by the
+    // penalty and by the logit's sign. A node's first beat takes the
+    // committed set, which the node registers load at the same edge.
+    logic [15:0] node_factor_plain;
+    logic [15:0] node_factor_pen_pos;
+    logic [15:0] node_factor_pen_neg;
+    logic [15:0] factor_plain;
+    logic [15:0] factor_pen_pos;
+    logic [15:0] factor_pen_neg;
+    logic [7:0]  penalized;
+
+    assign factor_plain = commit_taken ? committed_factor_plain : node_factor_plain;
+    assign factor_pen_pos = commit_taken ? committed_factor_pen_pos : node_factor_pen_pos;
+    assign factor_pen_neg = commit_taken ? committed_factor_pen_neg : node_factor_pen_neg;
+    assign penalized = context_flags | ancestor_found;
+
+    always_ff @(posedge clk) begin
+        for (int lane = 0; lane < 8; lane++) begin
+            if (!penalized[lane]) begin
+                lane_factor[16*lane +: 16] <= factor_plain;
+            end else if (lookup_beat.data[16*lane+15]) begin
+                lane_factor[16*lane +: 16] <= factor_pen_neg;
+            end else begin
+                lane_factor[16*lane +: 16] <= factor_pen_pos;
+            end
+        end
     end
 
     logic factor_clk;
