@@ -236,6 +236,11 @@ AND-OR levels of shift ahead of the add. A count of 48 or more clears the sum.
 The first word of a node has its lowest digit all zero, which gives a base of
 0, so the sum needs no clear after a push.
 
+The 48-bit add is split at bit 24 as a carry select. The upper half is added
+both with and without a carry in, beside the lower half, and the lower half's
+carry out picks one of the two. The loop therefore holds half of the carry
+chain and one 2-to-1 multiplexer after the shift.
+
 survivor_filter
 ~~~~~~~~~~~~~~~
 

@@ -134,9 +134,21 @@ module sum_accumulator #(
         end
     end
 
+    // Add in two halves and pick the upper one by the lower half's carry.
+    // The upper half's two sums are formed beside the lower half's carry
+    // chain, which shortens the loop by half of the chain. The sum with a
+    // carry in is one adder, with a low bit of 1 in both operands.
+    logic [24:0] sum_lower;
+    logic [23:0] sum_upper;
+    logic [24:0] sum_upper_carry;
+
+    assign sum_lower = {1'b0, sum_shifted[3][23:0]} + {1'b0, word_total[23:0]};
+    assign sum_upper = sum_shifted[3][47:24] + 24'(word_total[34:24]);
+    assign sum_upper_carry = {sum_shifted[3][47:24], 1'b1} + {24'(word_total[34:24]), 1'b1};
+
     always_ff @(posedge clk) begin
         if (word_valid) begin
-            sum <= sum_shifted[3] + 48'(word_total);
+            sum <= {sum_lower[24] ? sum_upper_carry[24:1] : sum_upper, sum_lower[23:0]};
         end
     end
 
