@@ -253,7 +253,9 @@ the keys, ``push_select`` (bits 7:0 the survivors, bit 8 the end marker on
 a node's last beat), ``push_rank`` (4 bits per lane, the number of selected
 lanes below it, so the end marker's rank is the survivor count),
 ``push_count`` (survivors plus the end marker), ``push_index`` and
-``push_end_node``.
+``push_end_node``. The ranks are formed from sums of lane pairs and quads.
+The count is a separate tree of full adders over the nine select bits, so
+it does not wait for the ranks.
 
 survivor_queue
 ~~~~~~~~~~~~~~

@@ -75,17 +75,49 @@ module survivor_filter #(
     assign select[8] = in_last;
 
     // Rank each survivor among the lanes below it. The end marker is a ninth
-    // lane that follows every survivor.
+    // lane that follows every survivor. The ranks are built from pair and
+    // quad sums.
+    logic [1:0] pair_count [4];
+    logic [2:0] quad_count [2];
     logic [3:0] rank [9];
 
-    always_comb begin
-        for (int lane = 0; lane < 9; lane++) begin
-            rank[lane] = '0;
-            for (int below = 0; below < lane; below++) begin
-                rank[lane] = rank[lane] + 4'(select[below]);
-            end
-        end
+    for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+        assign pair_count[pair] = 2'(select[2*pair]) + 2'(select[2*pair+1]);
     end
+
+    assign quad_count[0] = 3'(pair_count[0]) + 3'(pair_count[1]);
+    assign quad_count[1] = 3'(pair_count[2]) + 3'(pair_count[3]);
+
+    assign rank[0] = 4'd0;
+    assign rank[1] = 4'(select[0]);
+    assign rank[2] = 4'(pair_count[0]);
+    assign rank[3] = 4'(pair_count[0]) + 4'(select[2]);
+    assign rank[4] = 4'(quad_count[0]);
+    assign rank[5] = 4'(quad_count[0]) + 4'(select[4]);
+    assign rank[6] = 4'(quad_count[0]) + 4'(pair_count[2]);
+    assign rank[7] = 4'(quad_count[0]) + 4'(pair_count[2]) + 4'(select[6]);
+    assign rank[8] = 4'(quad_count[0]) + 4'(quad_count[1]);
+
+    // Count the survivors and the end marker with full adders, three
+    // levels deep, so the count does not wait for the ranks
+    function automatic logic [1:0] full_add(input logic a, input logic b, input logic c);
+        return {(a & b) | (a & c) | (b & c), a ^ b ^ c};
+    endfunction
+
+    logic [1:0] count_group [3];
+    logic [1:0] count_ones;
+    logic [1:0] count_twos;
+    logic [1:0] count_twos_sum;
+    logic [3:0] count;
+
+    for (genvar group = 0; group < 3; group++) begin : g_count
+        assign count_group[group] = full_add(select[3*group], select[3*group+1], select[3*group+2]);
+    end
+
+    assign count_ones = full_add(count_group[0][0], count_group[1][0], count_group[2][0]);
+    assign count_twos = full_add(count_group[0][1], count_group[1][1], count_group[2][1]);
+    assign count_twos_sum = {count_twos[0] & count_ones[1], count_twos[0] ^ count_ones[1]};
+    assign count = {count_twos[1] & count_twos_sum[1], (count_twos[1] ^ count_twos_sum[1]), count_twos_sum[0], count_ones[0]};
 
     // Register the beat for the queue's write
     always_ff @(posedge clk) begin
@@ -98,7 +130,7 @@ module survivor_filter #(
 
     always_ff @(posedge clk) begin
         push_select <= select;
-        push_count <= rank[8] + 4'(in_last);
+        push_count <= count;
         push_key <= in_key;
         push_index <= in_index;
         push_end_node <= in_node;
