@@ -282,7 +282,14 @@ the threshold of the head's node (``threshold_seq`` equal to the number of
 end markers that have left the head). The threshold is sampled into a
 register and every entry is compared a cycle before the window uses the
 result, so the head filter also sees a threshold three cycles old. It
-never drops an end marker. The head is presented on ``head_*`` and leaves
+never drops an end marker.
+
+The prefetch buffer is read into the window by one 8-to-1 selection per
+window slot. The buffer head is kept twice, in binary for the buffer count
+and as an 8-bit one-hot copy of its low three bits, which is rotated by the
+entries moved in the same cycle as the binary head. The one-hot copy drives
+the selections directly. The end flag and the threshold compare of every
+buffer entry are formed ahead of the selection. The head is presented on ``head_*`` and leaves
 on ``head_pop``.
 
 ``almost_full`` is combinational from registers and goes to the ingress

@@ -312,29 +312,30 @@ module survivor_queue #(
     logic [WINDOW-1:0] buffer_out_end;
     logic [WINDOW-1:0] buffer_out_below;
     logic [BUFFER-1:0] buffer_below;
+    logic [BUFFER-1:0] buffer_end;
+    logic [BUFFER-1:0] head_select;
     logic [2:0]        buffered;
 
+    // Compare every slot ahead of the read multiplexer
     for (genvar entry = 0; entry < BUFFER; entry++) begin : g_buffer_below
         assign buffer_below[entry] = buffer_entry[entry][32:17] <= limit_key;
+        assign buffer_end[entry] = buffer_entry[entry][32:17] == 16'h0000;
     end
 
     assign buffered = (buffer_count > 4'(WINDOW)) ? 3'(WINDOW) : 3'(buffer_count);
 
+    // Read slot s from entry (head + s) mod 8, selected by the one-hot head
     for (genvar slot = 0; slot < WINDOW; slot++) begin : g_buffer_out
-        logic [2:0] position;
-
-        assign position = buffer_head[2:0] + 3'(slot);
-
         always_comb begin
             buffer_out[slot] = '0;
             buffer_out_below[slot] = 1'b0;
+            buffer_out_end[slot] = 1'b0;
             for (int entry = 0; entry < BUFFER; entry++) begin
-                buffer_out[slot] = buffer_out[slot] | ({33{position == 3'(entry)}} & buffer_entry[entry]);
-                buffer_out_below[slot] = buffer_out_below[slot] | (position == 3'(entry) && buffer_below[entry]);
+                buffer_out[slot] = buffer_out[slot] | ({33{head_select[(entry - slot + BUFFER) % BUFFER]}} & buffer_entry[entry]);
+                buffer_out_below[slot] = buffer_out_below[slot] | (head_select[(entry - slot + BUFFER) % BUFFER] & buffer_below[entry]);
+                buffer_out_end[slot] = buffer_out_end[slot] | (head_select[(entry - slot + BUFFER) % BUFFER] & buffer_end[entry]);
             end
         end
-
-        assign buffer_out_end[slot] = buffer_out[slot][32:17] == 16'h0000;
     end
 
     // Window of the entries behind the head
@@ -514,25 +515,36 @@ module survivor_queue #(
         end
     end
 
-    // Advance the buffer head by the entries moved, one candidate per shift
-    logic [3:0] next_buffer_head;
+    // Advance the buffer head by the entries moved, one candidate per shift.
+    // The one-hot copy of the head's low bits is rotated beside it, so the
+    // read multiplexer needs no decode and consume_at stays the last select.
+    function automatic logic [BUFFER-1:0] rotate_select(input logic [BUFFER-1:0] select, input logic [2:0] amount);
+        return BUFFER'({select, select} << amount >> BUFFER);
+    endfunction
+
+    logic [3:0]        next_buffer_head;
+    logic [BUFFER-1:0] next_head_select;
 
     always_comb begin
         next_buffer_head = '0;
+        next_head_select = '0;
         for (int shift = 0; shift <= WINDOW; shift++) begin
             logic [2:0] space;
             logic [2:0] moved;
             space = 3'(WINDOW) - window_count + 3'(shift);
             moved = (space < buffered) ? space : buffered;
             next_buffer_head = next_buffer_head | ({4{consume_at[shift]}} & (buffer_head + 4'(moved)));
+            next_head_select = next_head_select | ({BUFFER{consume_at[shift]}} & rotate_select(head_select, moved));
         end
     end
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
             buffer_head <= '0;
+            head_select <= BUFFER'(1);
         end else begin
             buffer_head <= next_buffer_head;
+            head_select <= next_head_select;
         end
     end
 
