@@ -382,8 +382,8 @@ N         ``w`` shifted to a leading one at bit 30, running weight ``C``
 M         stop and flags, then ``w * Q`` as 16 radix-4 rows (0, ``Q``,
           ``2Q``, ``3Q``) reduced to four carry-save rows
 A         last two carry-save levels and the 63-bit add
-round     one-bit normalize, rounding increment and exponent into the
-          output buffer
+round     one-bit normalize, rounding increment, its carries and the
+          final exponent into the output buffer
 ========= =============================================================
 
 Because ``w`` is normalized before the multiply and ``Q`` lies in
@@ -393,9 +393,11 @@ are dropped at stage M and give back their credit there.
 
 The output buffer has one entry per credit (``TERM_LATENCY + 5``, which is the
 cycles from a handshake until its beat can leave). It holds only the fields
-that change by item (the unrounded significand with its increment, exponent,
-token, cut short, last). The increment is added as the beat leaves the
-buffer. The rank is counted there, and the node index and the empty flag are
+that change by item (the unrounded significand, the increment, the carry of
+the increment into bit 12, the exponent after rounding, token, cut short,
+last). The carries come from AND trees at the buffer's input, so the
+exponent is final there. As the beat leaves the buffer, each half of
+the significand adds only its own carry in. The rank is counted there, and the node index and the empty flag are
 read from the node registers, so a node is held until its last beat has left
 the buffer.
 

@@ -433,26 +433,41 @@ module candidate_emit #(
         a_product <= last_sum + last_carry;
     end
 
-    // Normalize by one bit and find the rounding increment. The increment
-    // itself is added when the beat leaves the buffer.
+    // Normalize by one bit and find the rounding increment. The carries of
+    // the increment into the upper half and out of the significand are found
+    // here, so the exponent is final in the buffer and the read side only
+    // adds each half's own carry in.
     logic [62:0] normalized;
+    logic [23:0] significand;
     logic        round_up;
+    logic        carry_half;
+    logic        carry_out;
     logic [7:0]  exponent;
 
     assign normalized = a_product[62] ? a_product : a_product << 1;
+    assign significand = normalized[62:39];
     assign round_up = normalized[38] & ((|normalized[37:0]) | normalized[39]);
-    assign exponent = a_exponent - 8'(!a_product[62]);
+    assign carry_half = round_up & (&significand[11:0]);
+    assign carry_out = carry_half & (&significand[23:12]);
+
+    always_comb begin
+        case ({a_product[62], carry_out})
+            2'b00:   exponent = a_exponent - 8'd1;
+            2'b11:   exponent = a_exponent + 8'd1;
+            default: exponent = a_exponent;
+        endcase
+    end
 
     // Output buffer of the fields that vary by item
-    logic [52:0]            buffer_beat [CREDITS];
+    logic [53:0]            buffer_beat [CREDITS];
     logic [BUFFER_BITS-1:0] buffer_head;
     logic [BUFFER_BITS-1:0] buffer_tail;
     logic [CREDIT_BITS-1:0] buffer_count;
 
     always_ff @(posedge clk) begin
         if (a_valid) begin
-            buffer_beat[buffer_tail] <= {a_last, a_cut, a_entry ? a_token : 17'h00000, a_zero, round_up, exponent,
-                                         normalized[62:39]};
+            buffer_beat[buffer_tail] <= {a_last, a_cut, a_entry ? a_token : 17'h00000, a_zero, round_up, carry_half,
+                                         exponent, significand};
         end
     end
 
@@ -476,24 +491,26 @@ module candidate_emit #(
     // the node fields and the rank out of the buffer
     assign pipeline_busy = reserved != '0;
 
-    // Round the head to nearest even and pack the beat
+    // Add the increment to the head in two halves and pack the beat
     logic        head_last;
     logic        head_cut;
     logic [16:0] head_token;
     logic        head_zero;
     logic        head_round_up;
+    logic        head_carry_half;
     logic [7:0]  head_exponent;
     logic [23:0] head_significand;
-    logic [24:0] head_rounded;
+    logic [11:0] head_lower;
+    logic [10:0] head_upper;
     logic [31:0] head_probability;
     logic [6:0]  rank;
     logic [64:0] head_beat;
 
-    assign {head_last, head_cut, head_token, head_zero, head_round_up, head_exponent, head_significand}
+    assign {head_last, head_cut, head_token, head_zero, head_round_up, head_carry_half, head_exponent, head_significand}
         = buffer_beat[buffer_head];
-    assign head_rounded = {1'b0, head_significand} + 25'(head_round_up);
-    assign head_probability = head_zero ? 32'h0000_0000
-                                        : {1'b0, head_exponent + 8'(head_rounded[24]), head_rounded[22:0]};
+    assign head_lower = head_significand[11:0] + 12'(head_round_up);
+    assign head_upper = head_significand[22:12] + 11'(head_carry_half);
+    assign head_probability = head_zero ? 32'h0000_0000 : {1'b0, head_exponent, head_upper, head_lower};
     assign head_beat = {head_last, node_empty, head_cut, rank, node_node, head_token, head_probability};
 
     // Count the rank as beats leave the buffer
