@@ -259,6 +259,11 @@ AND-OR levels of shift ahead of the add. A count of 48 or more clears the sum.
 The first word of a node has its lowest digit all zero, which gives a base of
 0, so the sum needs no clear after a push.
 
+The 48-bit add is split at bit 24 as a carry select. The upper half is added
+both with and without a carry in, beside the lower half, and the lower half's
+carry out picks one of the two. The loop therefore holds half of the carry
+chain and one 2-to-1 multiplexer after the shift.
+
 survivor_filter
 ~~~~~~~~~~~~~~~
 
@@ -271,7 +276,9 @@ the keys, ``push_select`` (bits 7:0 the survivors, bit 8 the end marker on
 a node's last beat), ``push_rank`` (4 bits per lane, the number of selected
 lanes below it, so the end marker's rank is the survivor count),
 ``push_count`` (survivors plus the end marker), ``push_index`` and
-``push_end_node``.
+``push_end_node``. The ranks are formed from sums of lane pairs and quads.
+The count is a separate tree of full adders over the nine select bits, so
+it does not wait for the ranks.
 
 survivor_queue
 ~~~~~~~~~~~~~~
@@ -298,7 +305,14 @@ the threshold of the head's node (``threshold_seq`` equal to the number of
 end markers that have left the head). The threshold is sampled into a
 register and every entry is compared a cycle before the window uses the
 result, so the head filter also sees a threshold three cycles old. It
-never drops an end marker. The head is presented on ``head_*`` and leaves
+never drops an end marker.
+
+The prefetch buffer is read into the window by one 8-to-1 selection per
+window slot. The buffer head is kept twice, in binary for the buffer count
+and as an 8-bit one-hot copy of its low three bits, which is rotated by the
+entries moved in the same cycle as the binary head. The one-hot copy drives
+the selections directly. The end flag and the threshold compare of every
+buffer entry are formed ahead of the selection. The head is presented on ``head_*`` and leaves
 on ``head_pop``.
 
 ``almost_full`` is combinational from registers and goes to the ingress
@@ -391,8 +405,8 @@ N         ``w`` shifted to a leading one at bit 30, running weight ``C``
 M         stop and flags, then ``w * Q`` as 16 radix-4 rows (0, ``Q``,
           ``2Q``, ``3Q``) reduced to four carry-save rows
 A         last two carry-save levels and the 63-bit add
-round     one-bit normalize, rounding increment and exponent into the
-          output buffer
+round     one-bit normalize, rounding increment, its carries and the
+          final exponent into the output buffer
 ========= =============================================================
 
 Because ``w`` is normalized before the multiply and ``Q`` lies in
@@ -402,9 +416,11 @@ are dropped at stage M and give back their credit there.
 
 The output buffer has one entry per credit (``TERM_LATENCY + 5``, which is the
 cycles from a handshake until its beat can leave). It holds only the fields
-that change by item (the unrounded significand with its increment, exponent,
-token, cut short, last). The increment is added as the beat leaves the
-buffer. The rank is counted there, and the node index and the empty flag are
+that change by item (the unrounded significand, the increment, the carry of
+the increment into bit 12, the exponent after rounding, token, cut short,
+last). The carries come from AND trees at the buffer's input, so the
+exponent is final there. As the beat leaves the buffer, each half of
+the significand adds only its own carry in. The rank is counted there, and the node index and the empty flag are
 read from the node registers, so a node is held until its last beat has left
 the buffer.
 
