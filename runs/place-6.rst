@@ -44,3 +44,6 @@ The drop analysis at the end of the stage gives 29.8 mV (4.26%) on VDD and
 clock gates, which drive their whole nets before the tree is built, and
 the rest of the grid stays under 9.4 mV. Run cts-1 saw the same kind of
 point go away once the tree was built.
+
+The picture ``runs/placed.png`` is the stage's own ``save_image`` of this
+run, reduced to 640 pixels wide with ImageMagick's ``convert``.

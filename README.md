@@ -8,31 +8,34 @@ FP32 probabilities, cut at top-p. It is built for ASAP7 as a flat macro at
 1.125 GHz with nine SRAM macros, in the shape of an L whose missing
 northeast quarter holds the verifier.
 
-![Floorplan and power grid of logit_proc (runs place-2 and place-3)](runs/floorplan.png)
+![Placed layout of logit_proc with its macros and power grid (run place-6)](runs/placed.png)
 
 **Status: not signed off.** The RTL passes its testbench against the
-reference model. The flow reaches global placement; detailed placement,
-clock tree, routing and the whole sign-off run have not been done. The open
-items are in `signoff/pending`.
+reference model at K = 48, and K = 96 meets the throughput as well. The
+flow is written through the GDS and the hand-off views. The first full
+pass reached the clock tree. Its global routing was started but did not
+finish, so there is no routed layout, GDS or whole sign-off run yet. The
+open items are in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Testbench against the model | pass | 12 of 12 runs pass | mutants-1 (repeat) | ce32007 |
-| Sustained logits per cycle, K = 48 (bench) | at least 7.8 | 7.8482 | mutants-1 (repeat) | ce32007 |
-| Logits per cycle, K = 48 and K = 96 | at least 7.8 | 7.8482 and 7.7993 (open) | throughput-1 | ce32007 |
-| Line and branch coverage | 90% | passed (sign-off coverage check) | mutants-1 | ce32007 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 85%, four survivors listed | mutants-1 | ce32007 |
-| Standard cells | about 50,000 | 136,108 at K = 64, 132,541 at K = 48 (open) | synth-1, ci-1 | b4ba973 with K = 64, 7ef6baa |
+| Testbench against the model | pass | 12 of 12 runs pass | bench-3 | de0a8e5 |
+| Sustained logits per cycle, K = 48 (bench) | at least 7.8 | 7.8582 | bench-2, bench-3 | 50de7c5, de0a8e5 |
+| Logits per cycle, K = 48 and K = 96 | at least 7.8 | 7.8582 and 7.8093 | bench-2 | 50de7c5 |
+| Line and branch coverage | 90% | 99.83% and 99.80% | bench-3 | de0a8e5 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20, one survivor listed | bench-3 | de0a8e5 |
+| Standard cells | about 50,000 | 101,408 synthesized at K = 48 (open) | place-6 | 50de7c5 |
 | K | 48 to 96, nearest 50,000 cells | 48 | synth-1 | b4ba973 |
-| Utilization over the L | 53% at start | 53.2% at the floorplan (K = 48) | ci-1 | 7ef6baa |
-| Core clock at SS, 0.63 V, 100 C | 1.125 GHz | +4.5 ps synthesized, no wires; -734.6 ps placed before setup repair (open) | synth-1, place-3 | b4ba973, 7ef6baa |
-| Fabric clock | 500 MHz | not yet measured after placement | | |
-| SLVT share | at most 32% | 0% after global placement | place-3 | 7ef6baa |
-| Static IR drop | 2% per rail | not measured | | |
-| Top-K insertion loop in one cycle at SS | met, no exception | not measured after placement | | |
-| Sign-off | SIGNOFF PASS | not run | | |
+| Utilization over the L | 53% at start | 53% at the floorplan, 58.3% after placement | place-6 | 002e2c3 |
+| Core clock at SS, 0.63 V, 100 C | 1.125 GHz | -114.1 ps after placement, -103.4 ps after the clock tree (open) | place-6, cts-2 | 002e2c3 |
+| Hold | met at SS and FF | -79.6 ps at SS and -70.3 ps at FF after the clock tree (open) | cts-2 | 002e2c3 |
+| Fabric clock | 500 MHz | no failing endpoint after placement | place-6 | 002e2c3 |
+| SLVT share | at most 32% | 2.8% after placement | place-6 | 002e2c3 |
+| Static IR drop | 2% per rail | 4.26% at placement, at the top-K list's clock gates before the tree (open) | place-6 | 002e2c3 |
+| Top-K insertion loop in one cycle at SS | met, no exception | -21.7 ps after placement (open) | place-6 | 002e2c3 |
+| Sign-off | SIGNOFF PASS | not run, since there is no routed layout yet | | |
 
 `runs/runs.rst` has the table of runs, and each run that decided something
 has its own record there.
@@ -48,7 +51,10 @@ command, which is the project's sign-off.
 |---|---|
 | `make ci` | the test command: the bench, coverage and mutants through `signoff`, synthesis and its constraint check, the flow through global placement, `signoff run --early` on the placed database, scan stitching, the floorplan and scan check and the SLVT check |
 | `make bench` | `signoff run signoff/logit_proc.toml --only lock,design,bench,coverage,mutants` |
-| `make synth`, `make floorplan`, `make place` | the flow up to that stage, in `build/logit_proc/` |
+| `make synth`, `make place`, `make cts`, `make route`, `make finish` | the flow up to that stage, in `build/logit_proc/` |
+| `make gds`, `make views` | the GDS and the hand-off views (netlist, SPEF, LEF, Liberty at SS and FF, SDC of each mode) |
+| `make signoff` | the GDS and views, the whole `signoff run`, the SLVT and floorplan checks, the scan shift simulation and the four-state simulation |
+| `make scan-shift-sim`, `make four-state-sim` | the scan shift simulation through all 16 chains, and the four-state simulation of the synthesized netlist in Icarus |
 | `scripts/throughput_k.sh` | the workload at K = 48 and K = 96 |
 
 A stage reruns only when the content of its inputs changes. `build/` may be
@@ -70,13 +76,18 @@ a link to a cache folder.
 
 ## Open items
 
-- The design is 2.7 times the cell estimate (run synth-1). K is at 48,
-  the nearest value, and the exp2 lanes, the survivor queue, the top-K list
-  and the output stage must shrink.
-- At K = 96 the workload gives 7.7993 logits per cycle, just below 7.8
-  (run throughput-1).
-- Four mutants survive the bench (run mutants-1) and need better tests.
-- After placement the worst setup slack is -734.6 ps before repair (run
-  place-3), far from the 5% of the period that the trial netlist aims at.
-- Placement, clock tree, routing, the hand-off views and the whole sign-off
-  run are still to come.
+- The design is 101,408 cells at K = 48, twice the estimate (run
+  place-6). K is at 48, the lowest value allowed.
+- Setup misses by 114.1 ps after placement and 103.4 ps after the clock
+  tree, against about 45 ps for the trial netlist (runs place-6 and cts-2).
+  Commits 9137dab and f7dc8ff rework the worst groups and have not been
+  placed yet.
+- The clock tree reaches the clock gates about 260 ps before the registers
+  that drive their enables, and one bitmap macro hangs on a leaf with 484
+  ps of latency, so hold repair stopped at its buffer limit (run cts-2).
+- The static drop at placement is 4.26%, at clock gates that drive their
+  whole nets before the tree (run place-6).
+- One mutant survives. It is argued equivalent in run bench-3, which the
+  prover did not decide.
+- Routing, the GDS, the hand-off views and the whole sign-off run are still
+  to come. The scripts for them are written but have not run to the end.
