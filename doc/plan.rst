@@ -355,8 +355,9 @@ BM0 to BM3  SE leg, east end, flush with the MY, R0,      BM0 and BM1 into one c
 The chunk block leaves 32 um of rows above it, and the bitmap row 16 um. The
 128-bit buses to the far column of the chunk block cross it on M6, the only
 horizontal layer above the macros' M1 to M4 blockage that signals may use.
-The bitmap word registers sit in the channels, and only eight context bits
-per beat travel west to the ingress, through a small flag queue. Each
+The bitmap word registers sit in the channels, and only the beat's eight
+context bits and the node's 15 ancestor enables travel west to the ingress,
+each from a register to a register. Each
 128-bit SRAM output is registered within about 20 um of its pins. The
 macros' clock pins are taken off the macro tree and joined to the register
 tree after clock-tree synthesis.
