@@ -137,7 +137,7 @@ $(BUILD)/6_scan_stitch.odb: $(STAMPS)/scan_stitch.sha
 	$(call openroad_stage,scan_stitch,$(BUILD)/5_global_place.odb)
 
 $(STAMPS)/place.sha: $(BUILD)/6_scan_stitch.odb FORCE
-	$(call stamp,place,$(BUILD)/6_scan_stitch.odb flow/scripts/place.tcl $(PHYSICAL_INPUTS),$(OPENROAD_VERSION))
+	$(call stamp,place,$(BUILD)/6_scan_stitch.odb flow/scripts/place.tcl $(BUILT_INPUTS),$(OPENROAD_VERSION))
 
 $(BUILD)/7_place.odb: $(STAMPS)/place.sha
 	$(call openroad_stage,place,$(BUILD)/6_scan_stitch.odb)

@@ -1,4 +1,4 @@
-# Timing and size reports after the clock tree
+# Timing repair and reports
 
 # Corners timed and repaired from the clock tree on
 set flow_corners {ss ff}
@@ -37,6 +37,30 @@ proc corner_slack {} {
         }
     }
     return $figures
+}
+
+# Repair setup in rounds within a time budget
+# One unbounded repair_timing ran past 25 minutes at this size with the RTL
+# still far from closing. A round's move count bounds only its work on the
+# worst path, and every other endpoint it takes costs a few seconds, so few
+# endpoints are taken. The rounds stop when another would overrun the budget
+# or the last one gained less than a picosecond.
+proc repair_setup_in_rounds {label margin tns_percent iterations budget_minutes} {
+    set repair_start [clock seconds]
+    set previous_worst [sta::worst_slack_cmd max]
+    for {set round 1} {1} {incr round} {
+        set round_start [clock seconds]
+        repair_timing -setup -setup_margin $margin -repair_tns $tns_percent -max_iterations $iterations
+        set worst [sta::worst_slack_cmd max]
+        set minutes [expr {([clock seconds] - $repair_start) / 60.0}]
+        set round_minutes [expr {([clock seconds] - $round_start) / 60.0}]
+        puts [format "%s: setup repair round %d, %.1f min, WNS %.1f ps, TNS %.0f ps" $label $round $minutes \
+            [sta::time_sta_ui $worst] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+        if {$worst >= 0 || $minutes + $round_minutes > $budget_minutes || $worst - $previous_worst < 1e-12} {
+            break
+        }
+        set previous_worst $worst
+    }
 }
 
 # Print the slack of each corner with a label, and return the lines

@@ -118,22 +118,7 @@ puts $skew
 set before [report_corner_slack "cts: before repair"]
 
 # Repair setup at both corners in rounds, within a time budget
-# The rounds are bounded as in placement.
-set repair_start [clock seconds]
-set previous_worst [sta::worst_slack_cmd max]
-for {set round 1} {1} {incr round} {
-    set round_start [clock seconds]
-    repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $cts_repair_tns_pct \
-        -max_iterations $cts_repair_iterations
-    set worst [sta::worst_slack_cmd max]
-    set minutes [expr {([clock seconds] - $repair_start) / 60.0}]
-    set round_minutes [expr {([clock seconds] - $round_start) / 60.0}]
-    puts [format "cts: setup repair round %d, %.1f min, WNS %.1f ps" $round $minutes [sta::time_sta_ui $worst]]
-    if {$worst >= 0 || $minutes + $round_minutes > $cts_repair_minutes || $worst - $previous_worst < 1e-12} {
-        break
-    }
-    set previous_worst $worst
-}
+repair_setup_in_rounds cts $cts_setup_margin $cts_repair_tns_pct $cts_repair_iterations $cts_repair_minutes
 
 # Repair hold at both corners with a margin
 # The margin covers the few picoseconds by which routed hold comes out worse

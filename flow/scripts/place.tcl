@@ -2,6 +2,7 @@
 
 source flow/platform.tcl
 source flow/settings.tcl
+source flow/timing.tcl
 
 set reports $::env(FLOW_REPORTS)
 file mkdir $reports
@@ -33,27 +34,8 @@ unset_dont_use $slvt_cells
 set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup at the slow corner in rounds, within a time budget
-# One unbounded repair_timing ran past 25 minutes at this size with the RTL
-# still far from closing. A round's move count bounds only its work on the
-# worst path, and every other endpoint it takes costs a few seconds, so few
-# endpoints are taken. The rounds stop when another would overrun the budget
-# or the last one gained less than a picosecond.
-set repair_start [clock seconds]
-set previous_worst [sta::worst_slack_cmd max]
-for {set round 1} {1} {incr round} {
-    set round_start [clock seconds]
-    repair_timing -setup -setup_margin $place_setup_margin -repair_tns $place_repair_tns_pct \
-        -max_iterations $place_repair_iterations
-    set worst [sta::worst_slack_cmd max]
-    set minutes [expr {([clock seconds] - $repair_start) / 60.0}]
-    set round_minutes [expr {([clock seconds] - $round_start) / 60.0}]
-    puts [format "place: setup repair round %d, %.1f min, WNS %.1f ps, TNS %.0f ps" $round $minutes \
-        [sta::time_sta_ui $worst] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-    if {$worst >= 0 || $minutes + $round_minutes > $place_repair_minutes || $worst - $previous_worst < 1e-12} {
-        break
-    }
-    set previous_worst $worst
-}
+repair_setup_in_rounds place $place_setup_margin $place_repair_tns_pct $place_repair_iterations \
+    $place_repair_minutes
 
 # Legalize
 detailed_placement -max_displacement $place_max_displacement
