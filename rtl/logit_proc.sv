@@ -56,14 +56,14 @@ module logit_proc #(
     );
 
     // Copy the core reset for the candidate port's gates
-    // The copy takes the same input as the last synchronizer stage, so it
-    // equals core_reset in every cycle. Its own register keeps the gates off
-    // the core reset's buffer tree, which spans the die. keep stops synthesis
-    // from merging it back into the synchronizer.
-    (* keep *) logic candidate_port_reset;
+    // The copy holds the complement of the synchronizer's last stage in every
+    // cycle. Its own register keeps the gates off the core reset's buffer
+    // tree, which spans the die. A plain copy would be merged back into the
+    // synchronizer by synthesis, and the inversion prevents that.
+    logic candidate_port_live;
 
     always_ff @(posedge clk) begin
-        candidate_port_reset <= core_reset_early;
+        candidate_port_live <= ~core_reset_early;
     end
 
     reset_sync u_fabric_reset_core (
@@ -513,7 +513,7 @@ module logit_proc #(
     ) u_candidate_emit (
         .clk                 (clk),
         .core_reset          (core_reset),
-        .port_reset          (candidate_port_reset),
+        .port_reset          (~candidate_port_live),
         .snap_valid          (snap_valid),
         .snap_entry          (snap_entry),
         .snap_key            (snap_key),
