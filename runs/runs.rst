@@ -26,6 +26,8 @@ bench-2        50de7c5    RTL bench        -        -        -      -         - 
 place-6        002e2c3    placement        -114.1   -8.5     -      -         -     28,723        101,408 synthesized cells, 113,646 placed, drop 4.3%
 bench-3        de0a8e5    RTL mutants      -        -        -      -         -     -             29 of 30 and 20 of 20 caught
 cts-2          002e2c3    clock tree       -103.4   -8.4     -79.6  -         -     30,475        15,862 hold buffers at the limit, skew up to 286 ps
+scan-1         fbcc5ea    scan shift sim   -        -        -      -         -     -             16 chains pass, a cut chain fails
+ci-2           f7dc8ff    global placement -        -        -      -         -     -             clean checkout, 13 passed, 0 failed, 27 min; four-state pass
 ============== ========== ================ ======== ======== ====== ========= ===== ============= ==============================
 
 Synthesis figures are from OpenSTA with ideal clocks and no wire load, and
