@@ -28,6 +28,7 @@ bench-3        de0a8e5    RTL mutants      -        -        -      -         - 
 cts-2          002e2c3    clock tree       -103.4   -8.4     -79.6  -         -     30,475        15,862 hold buffers at the limit, skew up to 286 ps
 scan-1         fbcc5ea    scan shift sim   -        -        -      -         -     -             16 chains pass, a cut chain fails
 ci-2           f7dc8ff    global placement -        -        -      -         -     -             clean checkout, 13 passed, 0 failed, 27 min; four-state pass
+route-1        002e2c3    global route     -        -        -      not known -     -             stopped after 10 extra iterations in 40 min
 ============== ========== ================ ======== ======== ====== ========= ===== ============= ==============================
 
 Synthesis figures are from OpenSTA with ideal clocks and no wire load, and
