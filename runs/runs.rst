@@ -29,6 +29,7 @@ cts-2          002e2c3    clock tree       -103.4   -8.4     -79.6  -         - 
 scan-1         fbcc5ea    scan shift sim   -        -        -      -         -     -             16 chains pass, a cut chain fails
 ci-2           f7dc8ff    global placement -        -        -      -         -     -             clean checkout, 13 passed, 0 failed, 27 min; four-state pass
 route-1        002e2c3    global route     -        -        -      not known -     -             stopped after 10 extra iterations in 40 min
+place-7        506b740    placement        -12.4    -0.03    -      -         -     28,971        102,680 synthesized cells, loop +9.6 ps, drop 1.61%
 ============== ========== ================ ======== ======== ====== ========= ===== ============= ==============================
 
 Synthesis figures are from OpenSTA with ideal clocks and no wire load, and

@@ -8,7 +8,7 @@ FP32 probabilities, cut at top-p. It is built for ASAP7 as a flat macro at
 1.125 GHz with nine SRAM macros, in the shape of an L whose missing
 northeast quarter holds the verifier.
 
-![Placed layout of logit_proc with its macros and power grid (run place-6)](runs/placed.png)
+![Placed layout of logit_proc with its macros and power grid (run place-7)](runs/placed.png)
 
 **Status: not signed off.** The RTL passes its testbench against the
 reference model at K = 48, and K = 96 meets the throughput as well. The
@@ -26,15 +26,17 @@ open items are in `signoff/pending`.
 | Logits per cycle, K = 48 and K = 96 | at least 7.8 | 7.8582 and 7.8093 | bench-2 | 50de7c5 |
 | Line and branch coverage | 90% | 99.83% and 99.80% | bench-3 | de0a8e5 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20, one survivor listed | bench-3 | de0a8e5 |
-| Standard cells | about 50,000 | 101,408 synthesized at K = 48 (open) | place-6 | 50de7c5 |
+| Standard cells | about 50,000 | 102,680 synthesized at K = 48 (open) | place-7 | 506b740 |
 | K | 48 to 96, nearest 50,000 cells | 48 | synth-1 | b4ba973 |
-| Utilization over the L | 53% at start | 53% at the floorplan, 58.3% after placement | place-6 | 002e2c3 |
-| Core clock at SS, 0.63 V, 100 C | 1.125 GHz | -114.1 ps after placement, -103.4 ps after the clock tree (open) | place-6, cts-2 | 002e2c3 |
+| Utilization over the L | 53% at start | 53.1% at the floorplan, 58.8% after placement | ci-2, place-7 | f7dc8ff, 506b740 |
+| Core clock at SS, 0.63 V, 100 C | 1.125 GHz | -12.4 ps after placement (open until routed) | place-7 | 506b740 |
 | Hold | met at SS and FF | -79.6 ps at SS and -70.3 ps at FF after the clock tree (open) | cts-2 | 002e2c3 |
-| Fabric clock | 500 MHz | no failing endpoint after placement | place-6 | 002e2c3 |
-| SLVT share | at most 32% | 2.8% after placement | place-6 | 002e2c3 |
-| Static IR drop | 2% per rail | 4.26% at placement, at the top-K list's clock gates before the tree (open) | place-6 | 002e2c3 |
-| Top-K insertion loop in one cycle at SS | met, no exception | -21.7 ps after placement (open) | place-6 | 002e2c3 |
+| Fabric clock | 500 MHz | no failing endpoint after placement | place-7 | 506b740 |
+| SLVT share | at most 32% | 1.8% after placement | place-7 | 506b740 |
+| Static IR drop | 2% per rail | 1.61% on VDD and 1.53% on VSS at placement, not yet measured after the tree | place-7 | 506b740 |
+| Top-K insertion loop in one cycle at SS | met, no exception | +9.6 ps after placement (open until routed) | place-7 | 506b740 |
+| Scan shift through all 16 chains | pass | 16 of 16 chains pass | scan-1 | fbcc5ea |
+| No unknown control output after reset (four-state) | pass | pass, 0 unknown values | ci-2 | f7dc8ff |
 | Sign-off | SIGNOFF PASS | not run, since there is no routed layout yet | | |
 
 `runs/runs.rst` has the table of runs, and each run that decided something
@@ -76,18 +78,19 @@ a link to a cache folder.
 
 ## Open items
 
-- The design is 101,408 cells at K = 48, twice the estimate (run
-  place-6). K is at 48, the lowest value allowed.
-- Setup misses by 114.1 ps after placement and 103.4 ps after the clock
-  tree, against about 45 ps for the trial netlist (runs place-6 and cts-2).
-  Commits 9137dab and f7dc8ff rework the worst groups and have not been
-  placed yet.
+- The design is 102,680 cells at K = 48, twice the estimate (run
+  place-7). K is at 48, the lowest value allowed.
+- Setup misses by 12.4 ps after placement (run place-7), within the trial
+  netlist's aim. The clock tree of the previous netlist cost 70 ps and left
+  setup at -103.4 ps (run cts-2), and it has not been built on this one.
 - The clock tree reaches the clock gates about 260 ps before the registers
   that drive their enables, and one bitmap macro hangs on a leaf with 484
   ps of latency, so hold repair stopped at its buffer limit (run cts-2).
-- The static drop at placement is 4.26%, at clock gates that drive their
-  whole nets before the tree (run place-6).
+- The flow's drop estimate after the tree stops, because the cells alone
+  draw more than the planned power at its lowest activity.
 - One mutant survives. It is argued equivalent in run bench-3, which the
   prover did not decide.
-- Routing, the GDS, the hand-off views and the whole sign-off run are still
-  to come. The scripts for them are written but have not run to the end.
+- Global routing of the clock-tree database was stopped after 40 minutes
+  with overflow left (run route-1). Routing, the GDS, the hand-off views
+  and the whole sign-off run are still to come. Their scripts are written
+  but have not run to the end.
