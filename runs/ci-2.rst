@@ -21,9 +21,12 @@ The bench step passed design, bench, coverage and mutants, and the early
 run passed placement, exceptions, constrained and sdc. The lock check read
 N/A there, since the clone was made outside the main checkout.
 
-Commit 506b740 changed the candidate port's reset copy after this run. CI
-was not repeated on it, but the bench, coverage and mutants were run on it
-in the main checkout.
+Commit 506b740 changed the candidate port's reset copy after this run.
+``.ci/run`` was not repeated as a whole on it. The bench, coverage and
+mutants passed on it in the main checkout (29 of 30 and 20 of 20 caught),
+and in a fresh clone of commit 3c74ee1 the flow through placement (run
+place-7), the constraint check, the early run and the floorplan and SLVT
+checks all passed.
 
 Run four-state-1 used this run's netlist::
 
