@@ -30,6 +30,7 @@ scan-1         fbcc5ea    scan shift sim   -        -        -      -         - 
 ci-2           f7dc8ff    global placement -        -        -      -         -     -             clean checkout, 13 passed, 0 failed, 27 min; four-state pass
 route-1        002e2c3    global route     -        -        -      not known -     -             stopped after 10 extra iterations in 40 min
 place-7        506b740    placement        -12.4    -0.03    -      -         -     28,971        102,680 synthesized cells, loop +9.6 ps, drop 1.61%
+cts-3          3c74ee1    clock tree       -107.9   -11.5    -51.2  -         -     -             second repair round lost 28 ps
 ============== ========== ================ ======== ======== ====== ========= ===== ============= ==============================
 
 Synthesis figures are from OpenSTA with ideal clocks and no wire load, and

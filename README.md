@@ -29,8 +29,8 @@ open items are in `signoff/pending`.
 | Standard cells | about 50,000 | 102,680 synthesized at K = 48 (open) | place-7 | 506b740 |
 | K | 48 to 96, nearest 50,000 cells | 48 | synth-1 | b4ba973 |
 | Utilization over the L | 53% at start | 53.1% at the floorplan, 58.8% after placement | ci-2, place-7 | f7dc8ff, 506b740 |
-| Core clock at SS, 0.63 V, 100 C | 1.125 GHz | -12.4 ps after placement (open until routed) | place-7 | 506b740 |
-| Hold | met at SS and FF | -79.6 ps at SS and -70.3 ps at FF after the clock tree (open) | cts-2 | 002e2c3 |
+| Core clock at SS, 0.63 V, 100 C | 1.125 GHz | -12.4 ps after placement, -107.9 ps after the clock tree (open) | place-7, cts-3 | 506b740, 3c74ee1 |
+| Hold | met at SS and FF | -15.4 ps at SS and -51.2 ps at FF after the clock tree (open) | cts-3 | 3c74ee1 |
 | Fabric clock | 500 MHz | no failing endpoint after placement | place-7 | 506b740 |
 | SLVT share | at most 32% | 1.8% after placement | place-7 | 506b740 |
 | Static IR drop | 2% per rail | 1.61% on VDD and 1.53% on VSS at placement, not yet measured after the tree | place-7 | 506b740 |
@@ -81,11 +81,12 @@ a link to a cache folder.
 - The design is 102,680 cells at K = 48, twice the estimate (run
   place-7). K is at 48, the lowest value allowed.
 - Setup misses by 12.4 ps after placement (run place-7), within the trial
-  netlist's aim. The clock tree of the previous netlist cost 70 ps and left
-  setup at -103.4 ps (run cts-2), and it has not been built on this one.
+  netlist's aim, but by 107.9 ps after the clock tree, and hold by 51.2 ps
+  at FF (run cts-3).
 - The clock tree reaches the clock gates about 260 ps before the registers
-  that drive their enables, and one bitmap macro hangs on a leaf with 484
-  ps of latency, so hold repair stopped at its buffer limit (run cts-2).
+  that drive their enables, and one bitmap macro hung on a leaf with 484
+  ps of latency (run cts-2). The setup repair rounds keep the last result,
+  not the best (run cts-3).
 - The flow's drop estimate after the tree stops, because the cells alone
   draw more than the planned power at its lowest activity.
 - One mutant survives. It is argued equivalent in run bench-3, which the
