@@ -1,5 +1,5 @@
 Run cts-3: clock tree of the placed reworked RTL
-===============================================
+================================================
 
 ``make cts`` on 8 threads (16 minutes, 2.8 GB) in the clone of run place-7
 at commit 3c74ee1, which also ran the shared setup repair procedure of
@@ -19,7 +19,9 @@ commit af60e7e for the first time::
 The tree costs 126 ps of setup against placement (-12.4 ps in run
 place-7). The second round of setup repair made the worst slack 28 ps
 worse, and the rounds keep what the last one left, so the procedure must
-keep the best result instead. Hold repair then cost another 9 ps of setup.
+keep the best result instead. Hold repair inserted 13,740 buffers, stopped
+at its limit (RSZ-0064), and cost another 9 ps of setup. The skew report
+still shows 252 ps of setup skew and -164 ps of hold skew in ``clk``.
 Hold at FF still misses by 51.2 ps. The causes seen in run cts-2, the
 clock gates' early clock pins and the macros' leaves, were not changed in
 this run.
