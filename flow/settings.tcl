@@ -135,14 +135,15 @@ set cts_hold_buffer_pct 20
 set cts_max_displacement 20
 
 # Routing
-# Each of the global router's extra iterations took about 2.5 minutes on this
-# design, so ten are allowed, and detailed routing starts unless the overflow
-# is far beyond what it mends. The detailed router's later iterations mend only
-# a few markers each, so their count is bounded to keep the run within a
-# working session.
-set route_congestion_iterations 10
+# Three extra global iterations left 15k of overflow in 5.6 minutes, and ten
+# left 8k in 49 minutes with setup estimated at -330.7 ps instead of
+# -140.8 ps, since the detours lengthen the critical nets (runs route-3 and
+# release-1). Detailed routing starts unless the overflow is far beyond what
+# it mends. Its first iteration took 139 minutes on 6 threads (run route-3),
+# so the iterations are bounded to end the stage within a working session.
+set route_congestion_iterations 3
 set route_overflow_limit 30000
-set route_end_iteration 10
+set route_end_iteration 2
 
 # The router's share of each layer held back for detailed routing. The
 # placement stages keep the stock 0.25 (layer_adjustment), which the placer
@@ -150,7 +151,6 @@ set route_end_iteration 10
 # overflow after three extra iterations on the placed design, with 0.15 37k
 # and with 0.10 11k (run route-2).
 set route_layer_adjustment 0.10
-set route_end_iteration 20
 
 # Fill
 # Each flavour has its own fillers, since the rows next to SLVT cells need
