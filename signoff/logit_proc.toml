@@ -19,6 +19,12 @@ model = ["sim/fakeram7_64x256.sv"]
 [sim]
 models = ["sim/ICGx1_ASAP7_75t_L.sv"]
 
+# Inputs that the design does not read
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "an AHB-Lite slave with zero wait states treats SEQ like NONSEQ, so only htrans[1] marks a transfer"
+
 # Modes
 [[mode]]
 name = "func"
