@@ -57,10 +57,10 @@ reason = "hresetn is released on hclk and enters the core clock through a reset 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_host_crossing.request_line", "u_host_crossing.acknowledge_line"]
+from = ["u_host_crossing.request_line_reg", "u_host_crossing.acknowledge_line_reg"]
 reason = "four-phase request and acknowledge of the host crossing"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_host_crossing.held_write", "u_host_crossing.held_address", "u_host_crossing.held_wdata", "u_host_crossing.held_rdata"]
+from = ["u_host_crossing.held_write_reg", "u_host_crossing.held_address[*]_reg", "u_host_crossing.held_wdata[*]_reg", "u_host_crossing.held_rdata[*]_reg"]
 reason = "the payload is held stable from before the request rises until the acknowledge falls"
