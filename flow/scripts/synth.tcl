@@ -51,6 +51,13 @@ hierarchy -check -top $top
 # Check the RTL rules that synthesis can see
 select -assert-none t:\$dlatch t:\$adlatch t:\$dlatchsr
 
+# Map arrays to flip-flops before generic synthesis
+# The memory passes of synth drop constant bit lanes, widen words and fold
+# read-address flip-flops into the array, so the register bits would no longer
+# carry the RTL's names. Mapping the arrays here keeps every word as declared.
+memory_collect
+memory_map
+
 # Synthesise flat, leaving the mapping to ABC
 puts "synth: generic synthesis"
 synth -top $top -flatten -noabc -booth -extra-map +/choices/kogge-stone.v
