@@ -139,8 +139,9 @@ set cts_max_displacement 20
 # left 8k in 49 minutes with setup estimated at -330.7 ps instead of
 # -140.8 ps, since the detours lengthen the critical nets (runs route-3 and
 # release-1). Detailed routing starts unless the overflow is far beyond what
-# it mends. Its first iteration took 139 minutes on 6 threads (run route-3),
-# so the iterations are bounded to end the stage within a working session.
+# it mends. The router runs iterations 0 to route_end_iteration. Its first
+# two took 123 minutes on 6 threads (run route-3) and its first 33 minutes on
+# 12 (run release-2), so they are bounded to end within a working session.
 set route_congestion_iterations 3
 set route_overflow_limit 30000
 set route_end_iteration 2

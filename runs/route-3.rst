@@ -5,8 +5,8 @@ A trial of the flow's stage scripts on 6 threads, from scratch scripts (not
 in the repository), in a scratch folder: the clock tree of commit b0aaeb3's
 ``flow/scripts/cts.tcl`` on the density-0.50 placement of run route-2, then
 the route stage with the global router limited to three extra iterations,
-no ``pin_access`` before it, and the detailed router stopped after its
-first iteration.
+no ``pin_access`` before it, and the detailed router given
+``-droute_end_iter 1``, which runs iterations 0 and 1.
 
 Clock tree::
 
@@ -24,9 +24,17 @@ Global route (0.10 adjustment, three extra iterations, 5.6 min)::
     route: global route: ss hold WNS -35.8 ps, TNS -608.3 ps
     route: global route: ff hold WNS -52.7 ps, TNS -5822.8 ps
 
-Detailed route, one iteration, including 15 minutes of pin access::
+Detailed route, two iterations, including 15 minutes of pin access::
 
+    [INFO DRT-0199]   Number of violations = 116495.
+    [INFO DRT-0267] cpu time = 06:09:26, elapsed time = 01:03:46, ...
+    [INFO DRT-0199]   Number of violations = 60276.
+    [INFO DRT-0267] cpu time = 05:40:13, elapsed time = 00:58:51, ...
     route: detailed route took 139.4 min, 60276 violations
+
+An earlier version of this record called this one iteration. The router's
+log shows iteration 0 (64 minutes, 116,495 violations) and iteration 1
+(59 minutes, 60,276).
 
 The violations are shorts (10,000 or more), end-of-line keep-outs (10,000
 or more), metal spacing (8,933), end-of-line spacing (6,046), cut spacing
@@ -58,5 +66,5 @@ trial above (placement -1.4 ps, clock tree -49.9 ps). Global routing with
 ten extra iterations left 8,040 overflow in 49.4 minutes, and estimated
 -330.7 ps of setup at SS, -121.1 ps of hold at SS and -169.5 ps at FF, far
 worse than after three iterations. Detailed routing was stopped in its
-first iteration, at 30% with 37,115 violations, since ten iterations
+iteration 0, at 30% with 37,115 violations, since ten iterations
 could not end within the session.

@@ -33,9 +33,11 @@ place-7        506b740    placement        -12.4    -0.03    -      -         - 
 cts-3          3c74ee1    clock tree       -107.9   -11.5    -51.2  -         -     -             second repair round lost 28 ps
 cts-4          d0cd302    clock tree       -106.8   -12.8    -22.5  -         -     30,272        7,246 hold buffers with delay cells, FF hold -22.5 ps
 route-2        b0aaeb3    global route     -1.4     0        -      11,158    -     -             adjustment 0.10 and density 0.50 from 143k overflow
-route-3        b0aaeb3    detailed route   -140.8   -30.3    -52.7  15,274    60k   -             trial, 1 iteration, 60,276 violations, 139 min
+route-3        b0aaeb3    detailed route   -140.8   -30.3    -52.7  15,274    60k   -             trial, 2 iterations, 60,276 violations, 139 min
 release-1      1763891    detailed route   -330.7   -128.7   -169.5 8,040     -     -             clean checkout, stopped in the router's first iteration
 mcp-1          17aedb7    clock tree       -26.7    -0.4     -4.6   -         -     -             host merge given three cycles; placement -22.1 ps
+release-2      00a83cf    detailed route   -80.5    -19.6    -56.5  15,268    119k  30,474        DR killed (out of memory) in iteration 1
+pad-1          pad trial  global route     -216.7   -48.7    -39.8  21,491    -     -             padding rejected, 41% more overflow
 ============== ========== ================ ======== ======== ====== ========= ===== ============= ==============================
 
 Synthesis figures are from OpenSTA with ideal clocks and no wire load, and
