@@ -205,12 +205,19 @@ $(VIEWS)/$(TOP)_%.lib: $(BUILD)/final.odb $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP)_f
 		$(TIME) openroad -exit -no_init -threads $(THREADS) flow/scripts/timing_view.tcl 2>&1 | tee $(LOGS)/view_$*.log
 	@test -s $@
 
+# The top-K insertion loop at the slow corner, which closes in one cycle
+$(VIEWS)/$(TOP)_topk_loop_ss.rpt: $(BUILD)/final.odb $(VIEWS)/$(TOP).spef flow/scripts/topk_loop.tcl
+	@echo "make: top-K loop report"
+	FLOW_IN=$(BUILD)/final.odb FLOW_SPEF=$(VIEWS)/$(TOP).spef FLOW_OUT=$@ FLOW_THREADS=$(THREADS) \
+		openroad -exit -no_init -threads $(THREADS) flow/scripts/topk_loop.tcl 2>&1 | tee $(LOGS)/topk_loop.log
+	@test -s $@
+
 $(VIEWS)/$(TOP)_%.sdc: flow/constraints/%.sdc
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
 views: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib \
-	$(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
+	$(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc $(VIEWS)/$(TOP)_topk_loop_ss.rpt
 
 # Project checks on a placed database
 # The floorplan check needs stitched chains, and sign-off's early run takes

@@ -310,7 +310,10 @@ Width W                  260 um          estimate, 1.3 H
 ======================== =============== ==========================================
 
 The figures are rounded to the placement grid (0.054 um sites, 0.27 um
-rows) when the floorplan is made. The mean cell area of 0.158 um²
+rows) when the floorplan is made. With the synthesized area of 13,358 um²
+(102,868 cells), the floorplan of run release-3 gives H = 228.96 um,
+W = 295.92 um and a notch of 144.72 um by 112.32 um, so the L covers
+51,498.9 um² and its core 49,250.1 um², at 53.1% utilization. The mean cell area of 0.158 um²
 holds about 11,000 SDFHx1 (0.365 um² each) and 39,000 gates of
 about 0.1 um².
 

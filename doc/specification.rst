@@ -271,3 +271,25 @@ and the chunk ring has a free quarter for the next beat. The sustained rate
 over three 131,072-token nodes back to back, from the first accepted beat to
 the last candidate beat, is at least 7.8 logits per cycle for every ``K``
 from 48 to 96.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 506b740. A later change to the RTL needs a
+reason from a sign-off or flow report, a design review finding or a failing
+test, and the change names it.
+
+At the starting utilization of 53% the floorplan gives the outline below,
+which is the goal for the die area (run release-3).
+
+=========================== ==============================================
+Item                        Value
+=========================== ==============================================
+Bounding box                295.92 um wide, 228.96 um tall
+Notch                       144.72 um wide, 112.32 um tall, at the
+                            northeast corner, from x = 151.2 um and
+                            y = 116.64 um
+Area of the L               51,498.9 um²
+Core area of the L          49,250.1 um²
+Utilization at floorplan    53.1%
+=========================== ==============================================

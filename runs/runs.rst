@@ -38,6 +38,7 @@ release-1      1763891    detailed route   -330.7   -128.7   -169.5 8,040     - 
 mcp-1          17aedb7    clock tree       -26.7    -0.4     -4.6   -         -     -             host merge given three cycles; placement -22.1 ps
 release-2      00a83cf    detailed route   -80.5    -19.6    -56.5  15,268    119k  30,474        DR killed (out of memory) in iteration 1
 pad-1          pad trial  global route     -216.7   -48.7    -39.8  21,491    -     -             padding rejected, 41% more overflow
+signoff-1      00a83cf    sign-off (trial) -236.9   -111.9   -40.2  -         2,858 30,478        SIGNOFF FAIL, 17 passed, 11 failed
 ============== ========== ================ ======== ======== ====== ========= ===== ============= ==============================
 
 Synthesis figures are from OpenSTA with ideal clocks and no wire load, and

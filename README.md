@@ -8,15 +8,16 @@ FP32 probabilities, cut at top-p. It is built for ASAP7 as a flat macro at
 1.125 GHz with nine SRAM macros, in the shape of an L whose missing
 northeast quarter holds the verifier.
 
-![Placed layout of logit_proc with its macros and power grid (run place-7)](runs/placed.png)
+![Routed layout of logit_proc, with the router's violations still in it (runs route-3 and signoff-1)](runs/routed.png)
 
 **Status: not signed off.** The RTL passes its testbench against the
-reference model at K = 48, and K = 96 meets the throughput as well. The
-first full pass reached detailed routing: one iteration of the detailed
-router took 139 minutes and left 60,276 violations where global routing
-overflows (run route-3), and the clean-checkout run was stopped in that
-iteration (run release-1). There is no clean routed layout, GDS or whole
-sign-off run yet. The open items are in `signoff/pending`.
+reference model at K = 48, and K = 96 meets the throughput as well. The RTL
+is frozen at commit 506b740 (see below). The first whole sign-off run was
+made on a trial layout whose detailed routing had not converged, and
+failed 11 of its checks (run signoff-1). The clean-checkout pass stopped in
+detailed routing when the router ran out of memory (run release-2), and the
+next one was still running at the end of the session (run release-3).
+The open items are in `signoff/pending`.
 
 ## Targets and results
 
@@ -27,18 +28,18 @@ sign-off run yet. The open items are in `signoff/pending`.
 | Logits per cycle, K = 48 and K = 96 | at least 7.8 | 7.8582 and 7.8093 | bench-2 | 50de7c5 |
 | Line and branch coverage | 90% | 99.83% and 99.80% | bench-3 | de0a8e5 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20, one survivor listed | bench-3 | de0a8e5 |
-| Standard cells | about 50,000 | 102,680 synthesized at K = 48 (open) | place-7 | 506b740 |
+| Standard cells | about 50,000 | 102,868 synthesized at K = 48 (open) | release-3 | ff8bf90 |
 | K | 48 to 96, nearest 50,000 cells | 48 | synth-1 | b4ba973 |
 | Utilization over the L | 53% at start | 53.1% at the floorplan, 58.8% after placement | ci-2, place-7 | f7dc8ff, 506b740 |
-| Core clock at SS, 0.63 V, 100 C | 1.125 GHz | -22.1 ps after placement and -26.7 ps after the clock tree with the host merge's multicycle path; -140.8 ps estimated at global route without it (open) | mcp-1, route-3 | 17aedb7, b0aaeb3 |
-| Hold | met at SS and FF | -1.0 ps at SS and -4.6 ps at FF after the clock tree, -52.7 ps at FF estimated at global route (open) | mcp-1, route-3 | 17aedb7, b0aaeb3 |
+| Core clock at SS, 0.63 V, 100 C | 1.125 GHz | -22.1 ps after placement and -26.7 ps after the clock tree; -236.9 ps on the unrepaired trial routing (open) | release-2, signoff-1 | 00a83cf |
+| Hold | met at SS and FF | -1.0 ps at SS and -4.6 ps at FF after the clock tree, -17.2 ps at SS and -40.2 ps at FF on the trial routing (open) | release-2, signoff-1 | 00a83cf |
 | Fabric clock | 500 MHz | no failing endpoint after placement | place-7 | 506b740 |
-| SLVT share | at most 32% | 1.8% after placement | place-7 | 506b740 |
-| Static IR drop | 2% per rail | 1.61% on VDD and 1.53% on VSS at placement, not yet measured after the tree | place-7 | 506b740 |
-| Top-K insertion loop in one cycle at SS | met, no exception | +9.6 ps after placement (open until routed) | place-7 | 506b740 |
+| SLVT share | at most 32% | 1.8% after placement, 2.9% on the trial routing | place-7, signoff-1 | 506b740, 00a83cf |
+| Static IR drop | 2% per rail | 3.15% on VDD and 2.20% on VSS on the trial routing, at 111.2 mW (open) | signoff-1 | 00a83cf |
+| Top-K insertion loop in one cycle at SS | met, no exception | +9.6 ps after placement, -94.0 ps on the unrepaired trial routing (open) | place-7, signoff-1 | 506b740, 00a83cf |
 | Scan shift through all 16 chains | pass | 16 of 16 chains pass | scan-1 | fbcc5ea |
 | No unknown control output after reset (four-state) | pass | pass, 0 unknown values | ci-2 | f7dc8ff |
-| Sign-off | SIGNOFF PASS | not run, since there is no routed layout yet | | |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the trial routing, 17 checks passed and 11 failed (open) | signoff-1 | 00a83cf |
 
 `runs/runs.rst` has the table of runs, and each run that decided something
 has its own record there.
@@ -55,7 +56,7 @@ command, which is the project's sign-off.
 | `make ci` | the test command: the bench, coverage and mutants through `signoff`, the host merge check, synthesis and its constraint check, the flow through global placement, `signoff run --early` on the placed database, scan stitching, the floorplan and scan check and the SLVT check |
 | `make bench` | `signoff run signoff/logit_proc.toml --only lock,design,bench,coverage,mutants` |
 | `make synth`, `make place`, `make cts`, `make route`, `make finish` | the flow up to that stage, in `build/logit_proc/` |
-| `make gds`, `make views` | the GDS and the hand-off views (netlist, SPEF, LEF, Liberty at SS and FF, SDC of each mode) |
+| `make gds`, `make views` | the GDS and the hand-off views (netlist, SPEF, LEF, Liberty at SS and FF, SDC of each mode, and the report of the top-K insertion loop at SS) |
 | `make signoff` | the GDS and views, the whole `signoff run`, the SLVT and floorplan checks, the scan shift simulation and the four-state simulation |
 | `make scan-shift-sim`, `make four-state-sim` | the scan shift simulation through all 16 chains, and the four-state simulation of the synthesized netlist in Icarus |
 | `scripts/throughput_k.sh` | the workload at K = 48 and K = 96 |
@@ -77,22 +78,44 @@ a link to a cache folder.
 | `doc/` | the specification, the plan, the interface guide, the microarchitecture and the design review |
 | `runs/` | the run table, the run records and the layout picture |
 
+## RTL freeze
+
+The RTL is frozen at commit 506b740, the last commit that changed `rtl/`.
+The first whole sign-off run (run signoff-1) asked for no RTL change: its
+register-matching, unread-input and crossing failures were met in the
+synthesis script and the sign-off configuration. From now on an RTL change
+needs a reason from a report, a review or a failing test.
+
+At 53% utilization the floorplan gives this outline (run release-3):
+
+| Item | Value |
+|---|---|
+| Bounding box | 295.92 um x 228.96 um |
+| Notch, northeast | 144.72 um x 112.32 um, from x = 151.2 um and y = 116.64 um |
+| Area of the L | 51,498.9 um2 (core 49,250.1 um2) |
+| Utilization at the floorplan | 53.1% of the core of the L |
+
 ## Open items
 
-- The design is 102,680 cells at K = 48, twice the estimate (run
-  place-7). K is at 48, the lowest value allowed.
-- Setup misses by 12.4 ps after placement (run place-7), within the trial
-  netlist's aim, but by 107.9 ps after the clock tree, and hold by 51.2 ps
-  at FF (run cts-3).
-- The clock tree reaches the clock gates about 110 ps before the registers
-  that drive their enables (run cts-4).
-- Detailed routing does not converge within a session (run route-3), and
-  the clean-checkout pass stopped in it (run release-1).
+- The design is 102,868 cells at K = 48, twice the estimate (run
+  release-3). K is at 48, the lowest value allowed.
+- Detailed routing does not converge within a session. Two iterations
+  left 60,276 violations in the west strip and beside the notch's inner
+  corner (run route-3), and the router needs about 28 GB, so it must run
+  alone (run release-2). Padding every cell made global routing worse (run
+  pad-1).
+- No timing repair runs after global or detailed routing yet. Setup is
+  -26.7 ps after the clock tree and -236.9 ps on the trial routing.
+- The clock tree reaches the clock gates 110 to 250 ps before the registers
+  that drive their enables (runs cts-4 and signoff-1), and 51 port
+  registers are too far from the mean arrival (run signoff-1).
+- Static drop is 3.15% on VDD at 111.2 mW of workload power, over the 2%
+  limit (run signoff-1).
+- The fixes for sign-off's `rtl`, `structure` and `crossings` checks were
+  shown with `--only` runs on a resynthesized netlist and on the trial
+  layout, not yet in a whole run.
 - The host merge's multicycle path is checked by `make host-merge-check`,
   a project bench of the context lookup alone, and not by the sign-off
   bench, which may not reach inside the design.
-- The flow's drop estimate after the tree stops, because the cells alone
-  draw more than the planned power at its lowest activity.
 - One mutant survives. It is argued equivalent in run bench-3, which the
   prover did not decide.
-- RTL freeze is not declared, since the whole sign-off run has not been made.
