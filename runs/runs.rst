@@ -39,6 +39,7 @@ mcp-1          17aedb7    clock tree       -26.7    -0.4     -4.6   -         - 
 release-2      00a83cf    detailed route   -80.5    -19.6    -56.5  15,268    119k  30,474        DR killed (out of memory) in iteration 1
 pad-1          pad trial  global route     -216.7   -48.7    -39.8  21,491    -     -             padding rejected, 41% more overflow
 signoff-1      00a83cf    sign-off (trial) -236.9   -111.9   -40.2  -         2,858 30,478        SIGNOFF FAIL, 17 passed, 11 failed
+release-3      ff8bf90    clock tree       -20.2    -0.29    -3.7   -         -     -             stopped by hand at route start
 ============== ========== ================ ======== ======== ====== ========= ===== ============= ==============================
 
 Synthesis figures are from OpenSTA with ideal clocks and no wire load, and
