@@ -255,8 +255,11 @@ signoff: gds views
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, on a release run only
+SIGNOFF_FLAGS ?=
+
 signoff-run:
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/full
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full
 
 # Sign-off's bench, coverage and mutants on the RTL
 bench:
