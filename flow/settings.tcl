@@ -153,17 +153,6 @@ set route_end_iteration 2
 # and with 0.10 11k (run route-2).
 set route_layer_adjustment 0.10
 
-# Repair on the global routes, as after the tree
-set route_setup_margin 0
-set route_repair_tns_pct 2
-set route_repair_iterations 300
-set route_repair_minutes 10
-set route_repair_rounds 1
-set route_hold_margin 5
-set route_hold_buffer_pct 10
-set route_hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set route_max_displacement 10
-
 # Fill
 # Each flavour has its own fillers, since the rows next to SLVT cells need
 # the SLVT implant (DPL-0050 with LVT fillers only).

@@ -39,35 +39,11 @@ if {[dict get $overflow total] > $route_overflow_limit} {
 estimate_parasitics -global_routing
 set global_slack [report_corner_slack "route: global route"]
 
-# Repair on the global routes
-# The routes' parasitics took 54 ps of setup and 52 ps of FF hold beyond
-# the tree's placement estimate (run release-2), and the detailed router
-# only adds to that. Repair runs with the incremental router, which reroutes
-# the nets that repair and legalization change.
-set repair_start [clock seconds]
-set_dont_use $dont_use_cells
-global_route -start_incremental
-set_dont_use $slvt_cells
-repair_design
-unset_dont_use $slvt_cells
-repair_setup_in_rounds route $route_setup_margin $route_repair_tns_pct $route_repair_iterations \
-    $route_repair_minutes $route_repair_rounds
-unset_dont_use $route_hold_delay_cells
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $route_hold_buffer_pct
-set_dont_use $route_hold_delay_cells
-detailed_placement -max_displacement $route_max_displacement
-optimize_mirroring
-if {[catch {check_placement -verbose} message]} {
-    puts "route: illegal placement: $message"
-    exit 1
-}
-global_connect
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
-set overflow [congestion_overflow $reports/route_congestion_repaired.rpt]
-puts [format "route: repair took %.1f min, overflow %d in %d gcells after it" \
-    [expr {([clock seconds] - $repair_start) / 60.0}] [dict get $overflow total] [dict get $overflow gcells]]
-estimate_parasitics -global_routing
-set repaired_slack [report_corner_slack "route: repaired"]
+# No repair on the global routes
+# A repair here (repair_design, setup and hold repair under the incremental
+# router) made no progress line in 25 minutes of its first repair_design
+# iteration over 120,896 nets (run release-4), and was taken out; it stands
+# on branch grrepair. Timing is therefore repaired last after the tree.
 
 # Repair antennas
 # The ASAP7 technology LEF has no antenna rules and the kit no diode cell, so
@@ -128,4 +104,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 set timing [sta::redirect_string_end]
 write_stage_report $reports/route.txt \
     "Routing of $flow_top, both corners with 5% derates, extracted parasitics" $figures \
-    [join [concat $global_slack {""} $repaired_slack {""} [list $timing]] \n]
+    [join [concat $global_slack {""} [list $timing]] \n]
