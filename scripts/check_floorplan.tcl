@@ -372,6 +372,32 @@ proc clock_root {iterm} {
     return ""
 }
 
+# Nets reached from a net through buffers and inverters
+# Repair after the tree puts buffers on chain links and before scan_out,
+# so a link is followed through any cell whose only input is A and output Y.
+proc chain_nets {net} {
+    set reached [list $net]
+    set queue [list $net]
+    while {[llength $queue] && [llength $reached] < 50} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            if {[[$iterm getMTerm] getName] ne "A" || [$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && $output ni $reached} {
+                lappend reached $output
+                lappend queue $output
+            }
+        }
+    }
+    return $reached
+}
+
 # Scan chains: from each scan_in through QN and SI to its scan_out
 set faults {}
 set lengths {}
@@ -381,16 +407,24 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
     set length 0
     set last ""
+    set tail {}
     while {$net ne "NULL"} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                set next [$iterm getInst]
+        set tail [chain_nets $net]
+        set next {}
+        foreach reached $tail {
+            foreach iterm [$reached getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    lappend next [$iterm getInst]
+                }
             }
         }
-        if {$next eq "" || [dict exists $visited [$next getName]]} {
+        if {[llength $next] > 1} {
+            lappend faults "chain $index forks after [expr {$last eq "" ? "scan_in\[$index\]" : [$last getName]}]"
+        }
+        if {[llength $next] == 0 || [dict exists $visited [[lindex $next 0] getName]]} {
             break
         }
+        set next [lindex $next 0]
         dict set visited [$next getName] 1
         set clock [clock_root [$next findITerm CLK]]
         if {$clock ne $wanted} {
@@ -401,7 +435,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
         set net [[$next findITerm QN] getNet]
     }
     set scan_out [$block findBTerm "scan_out\[$index\]"]
-    if {$last eq "" || [$scan_out getNet] ne [[$last findITerm QN] getNet]} {
+    if {$last eq "" || [$scan_out getNet] ni $tail} {
         lappend faults "chain $index does not reach scan_out\[$index\]"
     }
     lappend lengths $length

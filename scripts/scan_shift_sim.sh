@@ -45,12 +45,12 @@ if [ ! -s "$work/cells.v" ] || [ flow/platform.tcl -nt "$work/cells.v" ] || [ sc
         || fail "yosys could not write the cell models (see $work/cell_models.log)"
 fi
 
-# Give every clock gate the model of ICGx1, and the tap cells an empty module
+# Give every clock gate the model of ICGx1, and the tap, filler and decap cells an empty module
 : > "$work/extra_cells.v"
 for cell in $(grep -oE '^\s+ICGx[0-9a-zA-Z]*_ASAP7_75t_[A-Z]+\b' "$netlist" | sort -u); do
     sed "s/ICGx1_ASAP7_75t_L/$cell/g" sim/ICGx1_ASAP7_75t_L.sv >> "$work/extra_cells.v"
 done
-for cell in $(grep -oE '^\s+TAPCELL[A-Za-z0-9_]*\b' "$netlist" | sort -u); do
+for cell in $(grep -oE '^\s+(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*\b' "$netlist" | sort -u); do
     printf 'module %s;\nendmodule\n' "$cell" >> "$work/extra_cells.v"
 done
 
