@@ -40,6 +40,9 @@ release-2      00a83cf    detailed route   -80.5    -19.6    -56.5  15,268    11
 pad-1          pad trial  global route     -216.7   -48.7    -39.8  21,491    -     -             padding rejected, 41% more overflow
 signoff-1      00a83cf    sign-off (trial) -236.9   -111.9   -40.2  -         2,858 30,478        SIGNOFF FAIL, 17 passed, 11 failed
 release-3      ff8bf90    clock tree       -20.2    -0.29    -3.7   -         -     -             stopped by hand at route start
+release-4      2592db1    sign-off         -278.6   -109.9   -37.6  20,301    4,354 30,485        SIGNOFF FAIL, 20 passed, 2 stale rows, 6 open
+strip-1        trial      global route     -27.7    -0.81    -4.7   31,328    -     -             partial blockage on the strip rejected
+pad-2          trial      global route     -33.4    -0.75    -4.6   20,060    -     -             queue padding ignored by the placer
 ============== ========== ================ ======== ======== ====== ========= ===== ============= ==============================
 
 Synthesis figures are from OpenSTA with ideal clocks and no wire load, and

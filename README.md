@@ -8,16 +8,15 @@ FP32 probabilities, cut at top-p. It is built for ASAP7 as a flat macro at
 1.125 GHz with nine SRAM macros, in the shape of an L whose missing
 northeast quarter holds the verifier.
 
-![Routed layout of logit_proc, with the router's violations still in it (runs route-3 and signoff-1)](runs/routed.png)
+![Routed layout of logit_proc, with the router's violations still in it (run release-4)](runs/routed.png)
 
 **Status: not signed off.** The RTL passes its testbench against the
 reference model at K = 48, and K = 96 meets the throughput as well. The RTL
-is frozen at commit 506b740 (see below). The first whole sign-off run was
-made on a trial layout whose detailed routing had not converged, and
-failed 11 of its checks (run signoff-1). The clean-checkout pass stopped in
-detailed routing when the router ran out of memory (run release-2), and the
-next one was still running at the end of the session (run release-3).
-The open items are in `signoff/pending`.
+is frozen at commit 506b740 (see below). The first pass from a clean
+checkout reached a whole sign-off run (run release-4). Its detailed routing
+had not converged, and the run passed 20 checks, left 6 open and failed 2
+on pending rows that no longer failed, which were then removed. The open
+items are in `signoff/pending`.
 
 ## Targets and results
 
@@ -31,15 +30,15 @@ The open items are in `signoff/pending`.
 | Standard cells | about 50,000 | 102,868 synthesized at K = 48 (open) | release-3 | ff8bf90 |
 | K | 48 to 96, nearest 50,000 cells | 48 | synth-1 | b4ba973 |
 | Utilization over the L | 53% at start | 53.1% at the floorplan, 58.8% after placement | ci-2, place-7 | f7dc8ff, 506b740 |
-| Core clock at SS, 0.63 V, 100 C | 1.125 GHz | -22.1 ps after placement and -26.7 ps after the clock tree; -236.9 ps on the unrepaired trial routing (open) | release-2, signoff-1 | 00a83cf |
-| Hold | met at SS and FF | -1.0 ps at SS and -4.6 ps at FF after the clock tree, -17.2 ps at SS and -40.2 ps at FF on the trial routing (open) | release-2, signoff-1 | 00a83cf |
+| Core clock at SS, 0.63 V, 100 C | 1.125 GHz | -2.3 ps after placement and -20.0 ps after the clock tree; -278.6 ps on the unconverged routing, with no repair after the tree (open) | release-4 | 2592db1 |
+| Hold | met at SS and FF | +9.9 ps at SS and -3.7 ps at FF after the clock tree, -0.4 ps at SS and -37.6 ps at FF after routing (open) | release-4 | 2592db1 |
 | Fabric clock | 500 MHz | no failing endpoint after placement | place-7 | 506b740 |
-| SLVT share | at most 32% | 1.8% after placement, 2.9% on the trial routing | place-7, signoff-1 | 506b740, 00a83cf |
-| Static IR drop | 2% per rail | 3.15% on VDD and 2.20% on VSS on the trial routing, at 111.2 mW (open) | signoff-1 | 00a83cf |
-| Top-K insertion loop in one cycle at SS | met, no exception | +9.6 ps after placement, -94.0 ps on the unrepaired trial routing (open) | place-7, signoff-1 | 506b740, 00a83cf |
-| Scan shift through all 16 chains | pass | 16 of 16 chains pass | scan-1 | fbcc5ea |
+| SLVT share | at most 32% | 1.9% after routing | release-4 | 2592db1 |
+| Static IR drop | 2% per rail | 1.76% on VDD and 1.61% on VSS at 111.5 mW | release-4 | 2592db1 |
+| Top-K insertion loop in one cycle at SS | met, no exception | +9.6 ps after placement, -29.2 ps after routing (open) | place-7, release-4 | 506b740, 2592db1 |
+| Scan shift through all 16 chains | pass | 16 of 16 chains pass on the routed database, with the script's filler fix run by hand | release-4 | 2592db1 |
 | No unknown control output after reset (four-state) | pass | pass, 0 unknown values | ci-2 | f7dc8ff |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the trial routing, 17 checks passed and 11 failed (open) | signoff-1 | 00a83cf |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL from a clean checkout: 20 passed, 6 open (routing, drc, lvs, slack, clocks, electrical), 2 failed on stale pending rows (open) | release-4 | 2592db1 |
 
 `runs/runs.rst` has the table of runs, and each run that decided something
 has its own record there.
@@ -99,21 +98,23 @@ At 53% utilization the floorplan gives this outline (run release-3):
 
 - The design is 102,868 cells at K = 48, twice the estimate (run
   release-3). K is at 48, the lowest value allowed.
-- Detailed routing does not converge within a session. Two iterations
-  left 60,276 violations in the west strip and beside the notch's inner
-  corner (run route-3), and the router needs about 28 GB, so it must run
-  alone (run release-2). Padding every cell made global routing worse (run
-  pad-1).
-- No timing repair runs after global or detailed routing yet. Setup is
-  -26.7 ps after the clock tree and -236.9 ps on the trial routing.
-- The clock tree reaches the clock gates 110 to 250 ps before the registers
-  that drive their enables (runs cts-4 and signoff-1), and 51 port
-  registers are too far from the mean arrival (run signoff-1).
-- Static drop is 3.15% on VDD at 111.2 mW of workload power, over the 2%
-  limit (run signoff-1).
-- The fixes for sign-off's `rtl`, `structure` and `crossings` checks were
-  shown with `--only` runs on a resynthesized netlist and on the trial
-  layout, not yet in a whole run.
+- Detailed routing does not converge. Global routing leaves 20,301
+  overflow, mostly vertical, in the band of the west strip that holds the
+  survivor queue, and three router iterations left 97,573 violations (run
+  release-4). The router needs about 28 GB, so it must run alone (run
+  release-2). Padding every cell (run pad-1), a partial blockage over the
+  strip (run strip-1) and padding the queue's cells (run pad-2) did not
+  help: the overflow follows the queue.
+- No timing repair runs after the clock tree. A repair on the global routes
+  made no progress in 25 minutes and was taken out (run release-4, branch
+  grrepair). Setup is -20.0 ps after the tree and -278.6 ps after routing.
+- The clock tree reaches the survivor queue's row clock gates up to 285 ps
+  before the registers that drive their enables, and 79 port registers of
+  `clk` are too far from the mean arrival (run release-4).
+- The floorplan check and the scan shift simulation failed in
+  `make signoff` because of faults in the scripts (buffers on chain links,
+  filler cells without a model). Both were fixed and rerun by hand on the
+  release-4 databases, not yet in a whole `make signoff`.
 - The host merge's multicycle path is checked by `make host-merge-check`,
   a project bench of the context lookup alone, and not by the sign-off
   bench, which may not reach inside the design.
