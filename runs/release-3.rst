@@ -29,6 +29,10 @@ FF hold after the tree (ps) -4.6         -3.7
 Cells after the tree        119,329      119,409
 =========================== ============ ============
 
+The placement figure of -47.8 ps is most likely that of the stage's first
+repair round. Run release-4, whose placement had the same inputs, gave
+-47.9 ps after its first round and ended the stage at -2.3 ps.
+
 The pass was stopped by hand when the route stage began, since its
 detailed routing could not end within the session, and the clock-tree
 database was used to try the repair on the global routes. That trial gave,
