@@ -43,6 +43,7 @@ release-3      ff8bf90    clock tree       -20.2    -0.29    -3.7   -         - 
 release-4      2592db1    sign-off         -278.6   -109.9   -37.6  20,301    4,354 30,485        SIGNOFF FAIL, 20 passed, 2 stale rows, 6 open
 strip-1        trial      global route     -27.7    -0.81    -4.7   31,328    -     -             partial blockage on the strip rejected
 pad-2          trial      global route     -33.4    -0.75    -4.6   20,060    -     -             queue padding ignored by the placer
+density-1      trial      global route     -25.0    -0.26    +1.4   24,248    -     -             target density 0.60 rejected, 19% more overflow
 ============== ========== ================ ======== ======== ====== ========= ===== ============= ==============================
 
 Synthesis figures are from OpenSTA with ideal clocks and no wire load, and

@@ -103,8 +103,10 @@ At 53% utilization the floorplan gives this outline (run release-3):
   survivor queue, and three router iterations left 97,573 violations (run
   release-4). The router needs about 28 GB, so it must run alone (run
   release-2). Padding every cell (run pad-1), a partial blockage over the
-  strip (run strip-1) and padding the queue's cells (run pad-2) did not
-  help: the overflow follows the queue.
+  strip (run strip-1), padding the queue's cells (run pad-2) and a higher
+  placement density (run density-1) did not help. The overflow follows the
+  queue, and at 2.1 times the estimated cell count the placer has no free
+  area to give it.
 - No timing repair runs after the clock tree. A repair on the global routes
   made no progress in 25 minutes and was taken out (run release-4, branch
   grrepair). Setup is -20.0 ps after the tree and -278.6 ps after routing.
