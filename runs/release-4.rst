@@ -5,8 +5,8 @@ A fresh clone of commit 0c9dab0 with an empty build folder, and ``make
 signoff THREADS=12 SIGNOFF_FLAGS=--record``. The route stage of that commit
 repaired timing on the global routes. Its first ``repair_design`` iteration
 printed no progress line in 25 minutes over 120,896 nets, so the pass was
-stopped there, the repair was taken out (commit 2592db1, kept on branch
-grrepair), and ``make signoff`` was started again in the same clone after
+stopped there, the repair was taken out (commit 2592db1; run grrepair-1
+tried a second form of it), and ``make signoff`` was started again in the same clone after
 ``git pull``. Only the route stage and the stages after it ran again,
 since the inputs of the earlier stages were unchanged. From the first
 start to the end of the project scripts took 3 h 25 min, the stopped route

@@ -40,10 +40,9 @@ estimate_parasitics -global_routing
 set global_slack [report_corner_slack "route: global route"]
 
 # No repair on the global routes
-# A repair here (repair_design, setup and hold repair under the incremental
-# router) made no progress line in 25 minutes of its first repair_design
-# iteration over 120,896 nets (run release-4), and was taken out; it stands
-# on branch grrepair. Timing is therefore repaired last after the tree.
+# A repair here took more than 39 minutes on the congested layout before
+# reaching setup or hold repair (runs release-4 and grrepair-1), so timing
+# is repaired last after the tree.
 
 # Repair antennas
 # The ASAP7 technology LEF has no antenna rules and the kit no diode cell, so

@@ -108,8 +108,9 @@ At 53% utilization the floorplan gives this outline (run release-3):
   queue, and at 2.1 times the estimated cell count the placer has no free
   area to give it.
 - No timing repair runs after the clock tree. A repair on the global routes
-  made no progress in 25 minutes and was taken out (run release-4, branch
-  grrepair). Setup is -20.0 ps after the tree and -278.6 ps after routing.
+  took more than 39 minutes on the congested layout before reaching setup
+  or hold repair, and was taken out (runs release-4 and grrepair-1). Setup
+  is -20.0 ps after the tree and -278.6 ps after routing.
 - The clock tree reaches the survivor queue's row clock gates up to 285 ps
   before the registers that drive their enables, and 79 port registers of
   `clk` are too far from the mean arrival (run release-4).
