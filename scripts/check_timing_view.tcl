@@ -179,17 +179,6 @@ foreach key [lsort -unique [concat [dict keys $flat] [dict keys $view]]] {
     }
 }
 
-# Find the early derate that brings every shortest clock to output within the flat one
-# The view holds one clock-to-output table for both analyses, so the next
-# level needs this derate on the view's cell delays for hold across its outputs.
-set early 1.0
-dict for {key value} $flat {
-    lassign $key port figure clock
-    if {$figure eq "clock_to_output_min" && [dict exists $view $key] && [dict get $view $key] > 0} {
-        set early [expr {min($early, $value / [dict get $view $key])}]
-    }
-}
-
 # Print the table
 puts ""
 puts [format "%-48s %6s %12s %-22s %14s" "Port group, figure (clock)" Figures "View - flat" "Worst port" "vs derated"]
@@ -208,7 +197,6 @@ foreach group [lsort [dict keys $count]] {
 puts ""
 puts "The last column is the view's figure against the flat one with the 5% derates of the constraints, signed so that a"
 puts "negative value makes the view optimistic. The view carries no derate, so the next level must allow for it."
-puts [format "An early derate of %.3f on the view's cell delays brings every shortest clock to output within the flat one." $early]
 puts ""
 foreach line [lrange $missing 0 9] {
     puts "check_timing_view: missing $line"
