@@ -35,7 +35,8 @@ File                              Contents
 Use ``logit_proc.v`` with the SPEF for timing and simulation, and
 ``logit_proc_physical.v`` for LVS and power, since a filler or tap has no
 connection other than its supply pins. Figures below that name run views-1
-come from the release-4 layout as well.
+come from the release-4 layout as well, and those that name run minview-1
+from the release-5 layout.
 
 Outline
 -------
@@ -352,57 +353,76 @@ session with only that corner's Liberty, since a session with both corners
 gives the fast model the slow clock-to-output. The constraints are those of
 mode ``func`` less ``set_driving_cell``, because the tool counts the clock
 port's driving cell into every arc. Every input has setup and hold arcs
-against the clock of its registers, and every output a clock-to-output arc,
-with the clock tree inside the block folded into the arcs.
+against the clock of its registers, with the clock tree inside the block
+folded into the arcs.
 
-The models leave out two things that you must allow for:
+Every output has two clock-to-output arcs from the clock of its registers.
+The first holds the longest path and the second the shortest. A timing tool
+uses the larger of two parallel arcs in max analysis and the smaller in min
+analysis, so setup at your level sees the longest path and hold the
+shortest. The tool's Liberty writer gives the longest path only, and the
+flow adds the second arc in the same session. Its delay tables are the
+first arc's less the gap between the longest and the shortest arrival at
+the port, and its transition tables are the first arc's. Both paths end in
+the port's driver, and their slews at the port differ by 0.3 ps at most
+(run minview-1).
 
-- They carry no OCV derate. ``write_timing_model`` sets the 5% derates of
-  the constraints aside while it works, and a derate on the model's arcs
-  at your level cannot restore them, because the clock delay inside a
-  setup arc has the opposite sign to the data delay.
-- Each clock-to-output arc holds the longest path only. The tool's Liberty
-  writer writes no table for the shortest path, so hold across the block's
-  outputs at your level uses the longest one.
+The second arc carries ``sdf_cond : "shortest_path"``, because OpenSTA
+merges timing groups that agree in pins, type, condition and mode and
+keeps only the first. Without it, the model reads exactly like one with
+the longest path alone (run minview-1). The models have been read by
+OpenSTA only, so check that your tool keeps both arcs before you rely on
+it for hold.
 
-Time the block's ports flat with ``logit_proc.v`` and the SPEF, or keep the
-margins of the table below. For hold across the outputs, an early derate
-on the model's cell delays of 0.712 at SS and 0.764 at FF brings every
-output's clock-to-output down to the flat analysis's shortest (run views-1).
+The models carry no OCV derate. ``write_timing_model`` sets the 5% derates
+of the constraints aside while it works, and a derate on the model's arcs
+at your level cannot restore them, because the clock delay inside a setup
+arc has the opposite sign to the data delay. Time the block's ports flat
+with ``logit_proc.v`` and the SPEF, or keep the margins of the table below.
 
 ``make check-views`` compares each model with the flat analysis of the
 routed block at the same corner, port by port, under the model's own
-conditions: no derate, no uncertainty, ideal input transitions and the
-loads of the constraints. Setup and hold are taken as the model defines
-them, the data delay from the port less the clock delay to the register
-plus the register's setup time, and the reverse for hold. A figure of the
+conditions: no derate, no uncertainty, ideal input transitions and no
+external load. Setup and hold are taken as the model defines them, the
+data delay from the port less the clock delay to the register plus the
+register's setup time, and the reverse for hold. The longest and shortest
+clock-to-output are each compared with the flat analysis's. A figure of the
 model must lie within 5 ps of the flat one. The model keeps each arc as
 one number, so only rounding and the load model of the outputs should part
 them. A model written with the ports' driving cells, the fault that the
 check must catch, moved each group's worst figure by 10 ps to 46 ps (run
-views-1).
+views-1), and a model without the shortest-path arcs misses by 131.3 ps at
+SS on ``hreadyout`` (run minview-1).
+
+The check sets the constraints' loads on both sides, but neither counts
+them. In the flat analysis on the extracted nets, loads of 0 to 10 fF on
+``hreadyout`` gave the same arrival, and the check sets the model's loads
+in farads where OpenSTA takes femtofarads, so both sides are compared at
+no external load (run minview-1). Set at 10 fF, the load would add 22.3 ps
+to the model's clock-to-output of ``hreadyout`` at SS.
 
 =========================================== ========= ========= ================
 Ports and figure                            SS (ps)   FF (ps)   SS against the
                                                                 derated flat (ps)
 =========================================== ========= ========= ================
-Logit stream inputs, setup and hold         0.0       0.0       -40.1
-Candidate stream input, setup and hold      0.0       0.0       -30.5
-AHB-Lite inputs, setup and hold             0.0       0.0       -12.8
-Scan inputs, setup and hold                 0.0       0.0       -39.5
-Resets, setup and hold                      0.0       0.0       -27.3
-Outputs, longest clock to output            0.0       0.0       -37.4
-Outputs, shortest clock to output           +137.4    +60.8     -154.4
+Logit stream inputs, setup and hold         0.0       0.0       -35.9
+Candidate stream input, setup and hold      0.0       0.0       -28.8
+AHB-Lite inputs, setup and hold             0.0       0.0       -11.6
+Scan inputs, setup and hold                 0.0       0.0       -30.8
+Resets, setup and hold                      0.0       0.0       -25.0
+Outputs, longest clock to output            0.0       0.0       -35.6
+Outputs, shortest clock to output           0.0       0.0       -34.1
 =========================================== ========= ========= ================
 
 The first two columns give the model's worst difference from the flat
-figure without derates (run views-1). The last gives its worst difference
-from the flat figure with the 5% derates of sign-off, where a negative
-value makes the model optimistic. Every group passes at 5 ps except the
-shortest clock-to-output, which is worst on ``hreadyout``: the model gives
-the longest path's 493.8 ps at SS where the shortest is 339.6 ps. The setup
-and hold arcs of ``rst_n`` and ``hresetn`` come from their
-``set_max_delay`` bounds, so time the resets as asynchronous at your level.
+figure without derates, and the last its worst difference from the flat
+figure with the 5% derates of sign-off, where a negative value makes the
+model optimistic (run minview-1, on the release-5 layout). Every group
+passes, with no difference above 0.05 ps. On ``hreadyout`` the model now
+gives 279.2 ps for the shortest clock-to-output at SS and 426.0 ps for the
+longest. The setup and hold arcs of ``rst_n`` and ``hresetn`` come from
+their ``set_max_delay`` bounds, so time the resets as asynchronous at your
+level.
 
 Constraints and the top-K report
 --------------------------------
@@ -469,8 +489,8 @@ These affect integration and are not yet fixed:
 - No route of a parent onto the abstract has been tried. Whether your
   router reaches the pins, whose shapes lie inside the abstract's
   obstructions on their own layers, is not checked.
-- The timing models miss the flat analysis on the shortest
-  clock-to-output and carry no OCV derate, as described under Timing
-  models.
+- The timing models carry no OCV derate, as described under Timing models.
+  Those of release-4 also give each output's longest clock-to-output for
+  the shortest, and the flow adds the shortest path from run minview-1 on.
 - The block itself misses timing, routing, DRC and LVS, as the README's
   table of targets lists.

@@ -107,9 +107,9 @@ puts [format "timing_view: the ports' slews on the longest and shortest paths di
 # Write each shortest-path arc after its longest-path arc
 # Its delay tables are the longest path's less the gap between the two
 # arrivals, since both paths end in the port's driver and the tables already
-# hold that driver's load dependence. Loads set on the ports did not move
-# the arrivals on the extracted nets (run minview-1), so the tables are not
-# measured load by load. OpenSTA keeps only the first of several timing
+# hold that driver's load dependence. Loads of 0 to 10 fF on hreadyout gave
+# the same arrival on the extracted net (run minview-1), so the tables are
+# not measured load by load. OpenSTA keeps only the first of several timing
 # groups that agree in pins, type, condition and mode, so the added group
 # has an sdf_cond of its own.
 set written {}
