@@ -163,12 +163,21 @@ $(STAMPS)/eco.sha: $(BUILD)/9_route.odb FORCE
 $(BUILD)/10_eco.odb: $(STAMPS)/eco.sha
 	$(call openroad_stage,eco,$(BUILD)/9_route.odb)
 
-$(STAMPS)/finish.sha: $(BUILD)/10_eco.odb FORCE
-	$(call stamp,finish,$(BUILD)/10_eco.odb flow/scripts/finish.tcl $(BUILT_INPUTS),$(OPENROAD_VERSION))
+# A second round repairs on the first round's extracted parasitics
+# The first round's new nets and moved clock branches had no parasitics of
+# their own during its repair.
+$(STAMPS)/eco_second.sha: $(BUILD)/10_eco.odb FORCE
+	$(call stamp,eco,$(BUILD)/10_eco.odb $(BUILD)/10_eco.spef flow/scripts/eco.tcl $(BUILT_INPUTS),$(OPENROAD_VERSION))
+
+$(BUILD)/11_eco.odb: $(STAMPS)/eco_second.sha
+	$(call openroad_stage,eco,$(BUILD)/10_eco.odb)
+
+$(STAMPS)/finish.sha: $(BUILD)/11_eco.odb FORCE
+	$(call stamp,finish,$(BUILD)/11_eco.odb flow/scripts/finish.tcl $(BUILT_INPUTS),$(OPENROAD_VERSION))
 
 # The finish stage also writes the DEF and the parasitics
 $(BUILD)/final.odb: $(STAMPS)/finish.sha
-	$(call openroad_stage,finish,$(BUILD)/10_eco.odb)
+	$(call openroad_stage,finish,$(BUILD)/11_eco.odb)
 	@test -s $(BUILD)/final.def -a -s $(VIEWS)/$(TOP).spef
 
 $(BUILD)/final.def $(VIEWS)/$(TOP).spef: $(BUILD)/final.odb
@@ -181,7 +190,7 @@ scan_stitch: $(BUILD)/6_scan_stitch.odb
 place: $(BUILD)/7_place.odb
 cts: $(BUILD)/8_cts.odb
 route: $(BUILD)/9_route.odb
-eco: $(BUILD)/10_eco.odb
+eco: $(BUILD)/11_eco.odb
 finish: $(BUILD)/final.odb
 
 # GDS
@@ -321,7 +330,7 @@ signoff: gds views
 	for step in $(SIGNOFF_STEPS); do \
 		echo "signoff: $$step"; \
 		database=$(BUILD)/final.odb; \
-		[ $$step = check-floorplan ] && database=$(BUILD)/10_eco.odb; \
+		[ $$step = check-floorplan ] && database=$(BUILD)/11_eco.odb; \
 		if $(MAKE) --no-print-directory $$step CHECK_DB=$$database SCAN_DB=$(BUILD)/final.odb; then \
 			echo "signoff: $$step passed"; passed=$$((passed + 1)); \
 		else \

@@ -175,3 +175,13 @@ set eco_repair_minutes 10
 set eco_hold_margin 5
 set eco_hold_buffer_pct 10
 set eco_max_displacement 20
+
+# Port registers and clock pins in the ECO
+# The specification holds port registers within 5% of the period (44.4 ps)
+# of the mean clock arrival. The flow's figures, with derates, read about 7%
+# above sign-off's (run release-5).
+set eco_port_lift_ps 40
+set eco_port_aim_ps 25
+set eco_far_clock_pin_um 50
+set eco_far_clock_pin_slew_ps 55
+set eco_clock_pin_buffer BUFx4f_ASAP7_75t_L

@@ -6,6 +6,7 @@ source flow/timing.tcl
 
 set reports $::env(FLOW_REPORTS)
 file mkdir $reports
+set round [file rootname [file tail $::env(FLOW_OUT)]]
 set_thread_count $::env(FLOW_THREADS)
 
 read_built_design [file rootname $::env(FLOW_IN)].spef
@@ -37,10 +38,242 @@ foreach net [$block getNets] {
     }
 }
 
+# Registers whose data pin or output meets a port through buffers alone
+# These are the registers that the specification holds near the mean clock
+# arrival, since the port budgets count from it.
+proc port_registers {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        set nets [list $net]
+        set seen {}
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            if {[dict exists $seen $net]} {
+                continue
+            }
+            dict set seen $net 1
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {[regexp {^(SDF|DFF)} $master]} {
+                    if {($input && $pin in {D SI}) || (!$input && $pin in {Q QN})} {
+                        dict set found $inst 1
+                    }
+                    continue
+                }
+                if {![regexp {^(BUF|INV|HB)} $master]} {
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    set other_net [$other getNet]
+                    if {$other_net eq "NULL" || $other_net eq $net || [$other_net getSigType] in {POWER GROUND}} {
+                        continue
+                    }
+                    if {($input && [$other isOutputSignal]) || (!$input && [$other isInputSignal])} {
+                        lappend nets $other_net
+                    }
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+proc pin_arrival {inst pin} {
+    get_property [get_pins [$inst getName]/$pin] arrival_max_rise
+}
+
+# Instance that drives the net on an instance's pin
+proc pin_driver {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return ""
+    }
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            return [$other getInst]
+        }
+    }
+    return ""
+}
+
+proc is_clock_buffer {inst} {
+    expr {$inst ne "" && [string match BUF* [[$inst getMaster] getName]]}
+}
+
+# Mean clock arrival at the registers of each clock
+proc mean_clock_arrivals {} {
+    set sums {}
+    set counts {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1} {
+            continue
+        }
+        set clock [get_name [lindex $clocks 0]]
+        if {![dict exists $sums $clock]} {
+            dict set sums $clock 0.0
+        }
+        dict incr counts $clock
+        dict set sums $clock [expr {[dict get $sums $clock] + [get_property $pin arrival_max_rise]}]
+    }
+    set means {}
+    dict for {clock sum} $sums {
+        dict set means $clock [expr {$sum / [dict get $counts $clock]}]
+    }
+    return $means
+}
+
+# Lift the clock branches of late port registers
+# The ingress registers sit on the west edge, 60 to 90 um from the taps of
+# the tree, and were clocked up to 64 ps after the mean against the 44 ps
+# that the specification allows (run release-5). A branch buffer above
+# registers later than lift_ps is moved up one or two levels, to the net
+# that feeds its parent, which saves that parent's stage. The height is the
+# least that brings the branch's port registers within aim_ps of the mean.
+proc lift_port_branches {lift_ps aim_ps} {
+    set means [mean_clock_arrivals]
+    set branches {}
+    foreach inst [port_registers] {
+        set pin [get_pins [$inst getName]/CLK]
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1} {
+            continue
+        }
+        set offset [expr {[get_property $pin arrival_max_rise] - [dict get $means [get_name [lindex $clocks 0]]]}]
+        set branch [pin_driver [pin_driver $inst CLK] A]
+        if {![is_clock_buffer $branch]} {
+            continue
+        }
+        if {![dict exists $branches $branch]} {
+            dict set branches $branch [list $offset $offset]
+        }
+        lassign [dict get $branches $branch] latest earliest
+        dict set branches $branch [list [expr {max($latest, $offset)}] [expr {min($earliest, $offset)}]]
+    }
+    set lifted {}
+    dict for {branch offsets} $branches {
+        lassign $offsets latest earliest
+        if {$latest <= $lift_ps} {
+            continue
+        }
+        set parent $branch
+        set chosen ""
+        for {set height 1} {$height <= 2} {incr height} {
+            set parent [pin_driver $parent A]
+            if {![is_clock_buffer $parent]} {
+                break
+            }
+            set gain [expr {[pin_arrival $branch A] - [pin_arrival $parent A]}]
+            if {$earliest - $gain < -$aim_ps} {
+                break
+            }
+            set chosen [list $parent $height $gain]
+            if {$latest - $gain <= $aim_ps} {
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            puts [format "eco: branch %s, port registers %+.1f to %+.1f ps from the mean, not lifted" \
+                [$branch getName] $earliest $latest]
+            continue
+        }
+        lassign $chosen parent height gain
+        lappend lifted [list $branch [[$parent findITerm A] getNet] [pin_driver $branch A]]
+        puts [format "eco: branch %s, port registers %+.1f to %+.1f ps from the mean, lifted %d levels to %s (%.1f ps)" \
+            [$branch getName] $earliest $latest $height [[[$parent findITerm A] getNet] getName] $gain]
+    }
+    foreach move $lifted {
+        lassign $move branch net
+        set iterm [$branch findITerm A]
+        $iterm disconnect
+        $iterm connect $net
+    }
+
+    # Remove the buffers left with no load
+    set candidates [lmap move $lifted {lindex $move 2}]
+    while {[llength $candidates]} {
+        set candidates [lassign $candidates inst]
+        if {![is_clock_buffer $inst] || [[$inst findITerm Y] getNet] eq "NULL"} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {[llength [$net getITerms]] > 1} {
+            continue
+        }
+        set parent [pin_driver $inst A]
+        puts "eco: [$inst getName] drives nothing and is removed"
+        delete_instance [get_cells [$inst getName]]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set candidates [lsearch -all -inline -not -exact $candidates $inst]
+        if {$parent ne ""} {
+            lappend candidates $parent
+        }
+    }
+    return [llength $lifted]
+}
+
+# Buffer the register clock pins far from their driver
+# A leaf of hclk served u_ahb_slave.wdata[27]_reg 94 um away, and its clock
+# pin saw 64 ps of slew at TT against the 60 ps allowed (run release-5).
+# The flow reads 67 ps there at SS, and no other register pin over 50 um
+# away reads more than 47.
+proc buffer_far_clock_pins {distance_um slew_ps buffer_cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {![is_clock_buffer $driver]} {
+            continue
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+                continue
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+            if {$distance <= $distance_um} {
+                continue
+            }
+            set sink [get_pins [[$iterm getInst] getName]/CLK]
+            if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] || [get_property $sink slew_max] <= $slew_ps} {
+                continue
+            }
+            insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -load_pins $sink \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name clkbuf_far_$count -net_name clknet_far_$count
+            puts [format "eco: clock pin %s, %.1f um from %s, %.1f ps of slew, buffered" [get_full_name $sink] \
+                $distance [$driver getName] [get_property $sink slew_max]]
+            incr count
+        }
+    }
+    return $count
+}
+
 # Repair on the extracted parasitics
 # Slew and load come first, then setup in rounds, then hold with the scan
 # paths timed, which the functional constraints hold off.
 global_route -start_incremental
+set lifted [lift_port_branches $eco_port_lift_ps $eco_port_aim_ps]
+set far_pins [buffer_far_clock_pins $eco_far_clock_pin_um $eco_far_clock_pin_slew_ps $eco_clock_pin_buffer]
 set repair_start [clock seconds]
 lift_scan_case
 repair_design
@@ -86,9 +319,9 @@ foreach net [$block getNets] {
     incr rerouted
 }
 puts "eco: $rerouted nets to route again"
-file delete -force $reports/eco_congestion.rpt
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-set overflow [congestion_overflow $reports/eco_congestion.rpt]
+file delete -force $reports/${round}_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${round}_congestion.rpt
+set overflow [congestion_overflow $reports/${round}_congestion.rpt]
 if {[dict get $overflow total] > $route_overflow_limit} {
     puts "eco: FAIL the incremental global route leaves [dict get $overflow total] overflow"
     exit 1
@@ -96,7 +329,7 @@ if {[dict get $overflow total] > $route_overflow_limit} {
 
 # Route the changed nets in detail
 set start [clock seconds]
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/${round}_drc.rpt -verbose 1
 set detail_minutes [expr {([clock seconds] - $start) / 60.0}]
 set violations [drt::detailed_route_num_drvs]
 puts [format "eco: detailed route took %.1f min, %d violations" $detail_minutes $violations]
@@ -118,6 +351,8 @@ set after [report_corner_slack "eco: extracted"]
 
 set summary [cell_summary]
 set figures [list \
+    "Clock branches lifted" $lifted \
+    "Clock pins buffered" $far_pins \
     "Nets routed again" $rerouted \
     "Detailed route (min)" [format %.1f $detail_minutes] \
     "Router violations" $violations \
@@ -133,6 +368,6 @@ report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -dig
 report_checks -path_delay min -group_path_count 3 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set timing [sta::redirect_string_end]
-write_stage_report $reports/eco.txt \
+write_stage_report $reports/$round.txt \
     "Post-route ECO of $flow_top, both corners with 5% derates, extracted parasitics" $figures \
     [join [concat $before {""} $after {""} [list $timing]] \n]
