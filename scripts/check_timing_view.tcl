@@ -109,9 +109,19 @@ foreach port [get_ports -filter "direction == input" *] {
 }
 set_input_delay 0 -clock [lindex $clock_names 0] $inputs
 set_output_delay 0 -clock [lindex $clock_names 0] [all_outputs]
+
+# Load each output as the flat analysis did
+# set_load takes the capacitance unit of the view, so each load is converted
+# from femtofarads and read back to catch a unit slip.
 dict for {port load} $loads {
-    set_load [expr {$load / 1e15}] [get_ports $port]
+    set_load -pin_load [sta::capacitance_sta_ui [expr {$load * 1e-15}]] [get_ports $port]
+    set applied [expr {[sta::port_ext_pin_cap [get_ports $port] max] * 1e15}]
+    if {abs($applied - $load) > 0.001} {
+        puts [format "check_timing_view: FAIL %s takes %.3g fF instead of %s fF" $port $applied $load]
+        exit 1
+    }
 }
+puts "check_timing_view: [dict size $loads] outputs loaded as in the flat analysis"
 
 # Take the view's figures as the next level would see them
 set view {}
