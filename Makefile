@@ -211,10 +211,13 @@ $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_physical.v $(VIEWS)/$(TOP).lef &: $(BUILD)/fin
 	@test -s $(VIEWS)/$(TOP).v -a -s $(VIEWS)/$(TOP)_physical.v -a -s $(VIEWS)/$(TOP).lef
 
 # Each corner's Liberty is written in a session of its own, from constraints
-# without the input driving cell.
-$(VIEWS)/$(TOP)_func_model.sdc: flow/constraints/func.sdc
+# without the input driving cell and the port loads. The filter lives in this
+# file, so the rule always runs and replaces the file only when its content
+# changes.
+$(VIEWS)/$(TOP)_func_model.sdc: flow/constraints/func.sdc FORCE
 	@mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' $< > $@
+	@grep -v -E '^\s*set_(driving_cell|load)\s' $< > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "make: $(notdir $@) written"; fi
 
 $(VIEWS)/$(TOP)_%.lib: $(BUILD)/final.odb $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP)_func_model.sdc flow/scripts/timing_view.tcl
 	@mkdir -p $(LOGS)

@@ -15,13 +15,26 @@ read_platform_liberty [list $corner]
 set_platform_rc
 read_spef $::env(FLOW_SPEF)
 
-# Read the constraints without the input drivers
+# Read the constraints without the input drivers and the port loads
 # write_timing_model counts a driving cell into every arc from a port, so the
 # view's constraints leave it out and the next level supplies its own.
+# The tool also sets the port loads aside and adds the load through each
+# output's table, but a net's reduced parasitics keep the load that was set
+# when they were first timed. A load in these constraints would then be
+# counted twice, 22.7 ps on hreadyout at SS (run viewload-1).
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
+
+# Stop on any port load left in the constraints
+foreach port [get_ports *] {
+    set load [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
+    if {$load != 0} {
+        puts [format "timing_view: FAIL %s has a load of %.3g fF in %s" [get_full_name $port] $load $::env(FLOW_SDC)]
+        exit 1
+    }
+}
 
 write_timing_model -library_name ${flow_top}_$corner -cell_name $flow_top $::env(FLOW_OUT)
 puts "timing_view: $corner view written to $::env(FLOW_OUT)"
@@ -107,11 +120,9 @@ puts [format "timing_view: the ports' slews on the longest and shortest paths di
 # Write each shortest-path arc after its longest-path arc
 # Its delay tables are the longest path's less the gap between the two
 # arrivals, since both paths end in the port's driver and the tables already
-# hold that driver's load dependence. Loads of 0 to 10 fF on hreadyout gave
-# the same arrival on the extracted net (run minview-1), so the tables are
-# not measured load by load. OpenSTA keeps only the first of several timing
-# groups that agree in pins, type, condition and mode, so the added group
-# has an sdf_cond of its own.
+# hold that driver's load dependence. OpenSTA keeps only the first of
+# several timing groups that agree in pins, type, condition and mode, so the
+# added group has an sdf_cond of its own.
 set written {}
 set next 0
 set widest 0.0
