@@ -36,7 +36,7 @@ Use ``logit_proc.v`` with the SPEF for timing and simulation, and
 ``logit_proc_physical.v`` for LVS and power, since a filler or tap has no
 connection other than its supply pins. Figures below that name run views-1
 come from the release-4 layout as well, and those that name run minview-1
-from the release-5 layout.
+or viewload-1 from the release-5 layout.
 
 Outline
 -------
@@ -356,6 +356,25 @@ port's driving cell into every arc. Every input has setup and hold arcs
 against the clock of its registers, with the clock tree inside the block
 folded into the arcs.
 
+Each clock-to-output arc is a table indexed by the load on the output, so
+set the load that your level puts on each port. At no load the model gives
+the flat arrival of the routed block with nothing on the port, and the
+table adds the port driver's delay into your load. The pin capacitance of
+an input is the block's own, about 0.9 fF on an AHB-Lite input, with no
+external load in it.
+
+The model constraints also leave out ``set_load``. The tool sets the port
+loads aside while it works, but OpenSTA keeps the load that a net's
+reduced parasitics were first timed with, and the port budgets' clock
+arrival times the design while the constraints are read. With the loads
+kept, each output's arc started from the arrival at the constraints' load
+and its table added that load again, 22.7 ps at 10 fF on ``hreadyout`` at
+SS, and each input's pin capacitance carried 5 fF or 10 fF too much (run
+viewload-1). The flow now stops when a port of the model constraints has a
+load. For the same reason, a ``set_load`` given after the design has been
+timed is not applied correctly in OpenSTA, so set the loads before the
+first timing command in any session that reads the SPEF.
+
 Every output has two clock-to-output arcs from the clock of its registers.
 The first holds the longest path and the second the shortest. A timing tool
 uses the larger of two parallel arcs in max analysis and the smaller in min
@@ -364,8 +383,8 @@ shortest. The tool's Liberty writer gives the longest path only, and the
 flow adds the second arc in the same session. Its delay tables are the
 first arc's less the gap between the longest and the shortest arrival at
 the port, and its transition tables are the first arc's. Both paths end in
-the port's driver, and their slews at the port differ by 0.3 ps at most
-(run minview-1).
+the port's driver, and their slews at the port differ by 0.7 ps at most
+at SS and 0.4 ps at FF (run viewload-1).
 
 The second arc carries ``sdf_cond : "shortest_path"``, because OpenSTA
 merges timing groups that agree in pins, type, condition and mode and
@@ -382,10 +401,11 @@ with ``logit_proc.v`` and the SPEF, or keep the margins of the table below.
 
 ``make check-views`` compares each model with the flat analysis of the
 routed block at the same corner, port by port, under the model's own
-conditions: no derate, no uncertainty, ideal input transitions and no
-external load. Setup and hold are taken as the model defines them, the
-data delay from the port less the clock delay to the register plus the
-register's setup time, and the reverse for hold. The longest and shortest
+conditions: no derate, no uncertainty and ideal input transitions, with
+the loads of the functional constraints on the outputs on both sides.
+Setup and hold are taken as the model defines them, the data delay from
+the port less the clock delay to the register plus the register's setup
+time, and the reverse for hold. The longest and shortest
 clock-to-output are each compared with the flat analysis's. A figure of the
 model must lie within 5 ps of the flat one. The model keeps each arc as
 one number, so only rounding and the load model of the outputs should part
@@ -394,12 +414,12 @@ check must catch, moved each group's worst figure by 10 ps to 46 ps (run
 views-1), and a model without the shortest-path arcs misses by 131.3 ps at
 SS on ``hreadyout`` (run minview-1).
 
-The check sets the constraints' loads on both sides, but neither counts
-them. In the flat analysis on the extracted nets, loads of 0 to 10 fF on
-``hreadyout`` gave the same arrival, and the check sets the model's loads
-in farads where OpenSTA takes femtofarads, so both sides are compared at
-no external load (run minview-1). Set at 10 fF, the load would add 22.3 ps
-to the model's clock-to-output of ``hreadyout`` at SS.
+Until run viewload-1 the check gave the model its loads in farads where
+OpenSTA takes femtofarads, so the model was timed at no load and matched
+the flat analysis at 10 fF only because it counted the load twice. The
+check now reads each load back and fails when one differs from the flat
+figure. With the loads in place, the models written before run viewload-1
+miss by up to 29.1 ps at SS and 13.1 ps at FF on every group of outputs.
 
 =========================================== ========= ========= ================
 Ports and figure                            SS (ps)   FF (ps)   SS against the
@@ -410,18 +430,22 @@ Candidate stream input, setup and hold      0.0       0.0       -28.8
 AHB-Lite inputs, setup and hold             0.0       0.0       -11.6
 Scan inputs, setup and hold                 0.0       0.0       -30.8
 Resets, setup and hold                      0.0       0.0       -25.0
-Outputs, longest clock to output            0.0       0.0       -35.6
-Outputs, shortest clock to output           0.0       0.0       -34.1
+Outputs, longest clock to output            -0.8      -0.7      -36.1
+Outputs, shortest clock to output           -0.7      -0.8      -33.6
 =========================================== ========= ========= ================
 
 The first two columns give the model's worst difference from the flat
 figure without derates, and the last its worst difference from the flat
 figure with the 5% derates of sign-off, where a negative value makes the
-model optimistic (run minview-1, on the release-5 layout). Every group
-passes, with no difference above 0.05 ps. On ``hreadyout`` the model now
-gives 279.2 ps for the shortest clock-to-output at SS and 426.0 ps for the
-longest. The setup and hold arcs of ``rst_n`` and ``hresetn`` come from
-their ``set_max_delay`` bounds, so time the resets as asynchronous at your
+model optimistic (run viewload-1, on the release-5 layout). Every group
+passes. The inputs agree within 0.05 ps. The outputs' models are up to
+0.8 ps fast, because their tables hold the driver's delay into a lumped
+load and leave out the resistance of the wire to the pin. At 10 fF on
+``hreadyout`` the model gives 278.8 ps for the shortest clock-to-output at
+SS and 425.5 ps for the longest, against 279.2 ps and 426.0 ps flat, and
+at no load 256.3 ps and 403.3 ps, the same as the flat analysis. The
+setup and hold arcs of ``rst_n`` and ``hresetn`` come from their
+``set_max_delay`` bounds, so time the resets as asynchronous at your
 level.
 
 Constraints and the top-K report

@@ -53,6 +53,7 @@ ports-1        trial      clock tree       -17.6    -0.03    -29.3  -         - 
 release-5      d6a0d52    sign-off         -0.25    -0.00    -13.4  0         0     30,173        SIGNOFF OPEN, 25 passed, slack, clocks, electrical open
 views-1        dfc81a7    hand-off views   -278.6   -109.9   -37.6  -         -     30,485        release-4 views checked, models 137.4 ps late, loop -68.1 ps
 minview-1      2f08e52    hand-off views   -        -        -      -         -     -             shortest-path arcs in the models, timing views pass at SS and FF
+viewload-1     95dc1b2    hand-off views   -        -        -      -         -     -             models without the constraints' loads, timing views pass at SS and FF at those loads
 ============== ========== ================ ======== ======== ====== ========= ===== ============= =======================
 Synthesis figures are from OpenSTA with ideal clocks and no wire load, and
 those of place-3 from placement parasitics before any repair. From run cts-1

@@ -43,7 +43,7 @@ congestion-1).
 | Top-K insertion loop in one cycle at SS | met, no exception | +32.7 ps into the entry registers, +14.8 ps into their clock gates, +194.3 ps into the stage registers, no exception on the loop, by the loop report of the views work (commit dfc81a7) run on the release-5 layout | release-5 | d6a0d52 |
 | Scan shift through all 16 chains | pass | 16 of 16 chains pass on the routed database in `make signoff` | release-5 | d6a0d52 |
 | No unknown control output after reset (four-state) | pass | pass in `make signoff` | release-5 | d6a0d52 |
-| Hand-off views against the layout | `make check-views` passes | abstract, netlists, SPEF, constraints and loop report pass on the release-5 layout; the timing models, with an arc for the shortest clock to output, pass `make check-timing-views` at SS and FF within 0.05 ps on that layout; `make check-views` not run whole | release-5, minview-1 | d6a0d52, 2f08e52 |
+| Hand-off views against the layout | `make check-views` passes | abstract, netlists, SPEF, constraints and loop report pass on the release-5 layout; the timing models, with an arc for the shortest clock to output, pass `make check-timing-views` at SS and FF within 0.8 ps on that layout at the constraints' output loads; `make check-views` not run whole | release-5, minview-1, viewload-1 | d6a0d52, 2f08e52, 95dc1b2 |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN from a clean checkout: 25 passed, routing, drc, lvs and ir among them; slack, clocks and electrical open (open) | release-5 | d6a0d52 |
 
 `runs/runs.rst` has the table of runs, and each run that decided something
@@ -145,10 +145,11 @@ At 53% utilization the floorplan gives this outline (run release-3):
   longest clock to output, so the flow adds an arc for the shortest (run
   minview-1). The models carry no OCV derate, and `doc/integration.rst`
   gives the margins to keep. Both arcs have been read by OpenSTA only.
-- The check of the timing models compares both sides at no external load.
-  Its model side sets the loads in farads, and the flat side's arrivals on
-  the extracted nets did not move with the load on `hreadyout` (run
-  minview-1).
+- The timing models up to run viewload-1 counted each output's load twice
+  and gave every input the constraints' load as pin capacitance. The model
+  constraints now carry no load, and the check of the models times both
+  sides at the constraints' loads (run viewload-1). The check does not
+  compare the models' pin capacitances with the layout.
 - The tree stage's second drop analysis never ran (run release-5) and is
   removed; the placement stage's analysis and sign-off's ir check remain.
 - The host merge's multicycle path is checked by `make host-merge-check`,
