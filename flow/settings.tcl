@@ -179,8 +179,10 @@ set eco_max_displacement 20
 # Port registers and clock pins in the ECO
 # The specification holds port registers within 5% of the period (44.4 ps)
 # of the mean clock arrival. The flow's figures, with derates, read about 7%
-# above sign-off's (run release-5).
-set eco_port_lift_ps 40
+# above sign-off's (run release-5). A lifted branch loads the net that it
+# joins and delays the branches beside it, which took one of them from
+# about +36 to +45 ps (run eco-1), so branches are lifted from +30 ps.
+set eco_port_lift_ps 30
 set eco_port_aim_ps 25
 set eco_far_clock_pin_um 50
 set eco_far_clock_pin_slew_ps 55

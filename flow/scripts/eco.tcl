@@ -272,8 +272,14 @@ proc buffer_far_clock_pins {distance_um slew_ps buffer_cell} {
 # Slew and load come first, then setup in rounds, then hold with the scan
 # paths timed, which the functional constraints hold off.
 global_route -start_incremental
-set lifted [lift_port_branches $eco_port_lift_ps $eco_port_aim_ps]
-set far_pins [buffer_far_clock_pins $eco_far_clock_pin_um $eco_far_clock_pin_slew_ps $eco_clock_pin_buffer]
+# Move clock branches in the first round only
+# The second round then repairs on parasitics extracted from the moved tree.
+set lifted 0
+set far_pins 0
+if {[file rootname [file tail $::env(FLOW_IN)]] eq "9_route"} {
+    set lifted [lift_port_branches $eco_port_lift_ps $eco_port_aim_ps]
+    set far_pins [buffer_far_clock_pins $eco_far_clock_pin_um $eco_far_clock_pin_slew_ps $eco_clock_pin_buffer]
+}
 set repair_start [clock seconds]
 lift_scan_case
 repair_design
