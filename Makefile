@@ -23,7 +23,7 @@ all: gds views
 # A stage is redone when the content of its inputs changes, not their dates.
 # Each stage has a stamp holding the hashes of its inputs, its own settings
 # and its tool's version, and the stamp is rewritten only when that changes.
-STAGES := synth floorplan scan_swap pdn global_place scan_stitch place cts route eco finish
+STAGES := synth floorplan scan_swap pdn global_place scan_stitch place cts route eco eco_final finish
 # The view scripts read the final layout only, so they stay out of the stamps.
 STAGE_SCRIPTS := $(addprefix flow/scripts/,$(addsuffix .tcl,$(STAGES)) synth_timing.tcl)
 VIEW_SCRIPTS := $(addprefix flow/scripts/,views.tcl timing_view.tcl topk_loop.tcl)
@@ -172,12 +172,19 @@ $(STAMPS)/eco_second.sha: $(BUILD)/10_eco.odb FORCE
 $(BUILD)/11_eco.odb: $(STAMPS)/eco_second.sha
 	$(call openroad_stage,eco,$(BUILD)/10_eco.odb)
 
-$(STAMPS)/finish.sha: $(BUILD)/11_eco.odb FORCE
-	$(call stamp,finish,$(BUILD)/11_eco.odb flow/scripts/finish.tcl $(BUILT_INPUTS),$(OPENROAD_VERSION))
+# The last round repairs with wider margins
+$(STAMPS)/eco_final.sha: $(BUILD)/11_eco.odb FORCE
+	$(call stamp,eco_final,$(BUILD)/11_eco.odb $(BUILD)/11_eco.spef flow/scripts/eco_final.tcl flow/scripts/eco.tcl $(BUILT_INPUTS),$(OPENROAD_VERSION))
+
+$(BUILD)/12_eco.odb: $(STAMPS)/eco_final.sha
+	$(call openroad_stage,eco_final,$(BUILD)/11_eco.odb)
+
+$(STAMPS)/finish.sha: $(BUILD)/12_eco.odb FORCE
+	$(call stamp,finish,$(BUILD)/12_eco.odb flow/scripts/finish.tcl $(BUILT_INPUTS),$(OPENROAD_VERSION))
 
 # The finish stage also writes the DEF and the parasitics
 $(BUILD)/final.odb: $(STAMPS)/finish.sha
-	$(call openroad_stage,finish,$(BUILD)/11_eco.odb)
+	$(call openroad_stage,finish,$(BUILD)/12_eco.odb)
 	@test -s $(BUILD)/final.def -a -s $(VIEWS)/$(TOP).spef
 
 $(BUILD)/final.def $(VIEWS)/$(TOP).spef: $(BUILD)/final.odb
@@ -190,7 +197,7 @@ scan_stitch: $(BUILD)/6_scan_stitch.odb
 place: $(BUILD)/7_place.odb
 cts: $(BUILD)/8_cts.odb
 route: $(BUILD)/9_route.odb
-eco: $(BUILD)/11_eco.odb
+eco: $(BUILD)/12_eco.odb
 finish: $(BUILD)/final.odb
 
 # GDS
@@ -333,7 +340,7 @@ signoff: gds views
 	for step in $(SIGNOFF_STEPS); do \
 		echo "signoff: $$step"; \
 		database=$(BUILD)/final.odb; \
-		[ $$step = check-floorplan ] && database=$(BUILD)/11_eco.odb; \
+		[ $$step = check-floorplan ] && database=$(BUILD)/12_eco.odb; \
 		if $(MAKE) --no-print-directory $$step CHECK_DB=$$database SCAN_DB=$(BUILD)/final.odb; then \
 			echo "signoff: $$step passed"; passed=$$((passed + 1)); \
 		else \

@@ -176,6 +176,10 @@ set eco_hold_margin 5
 set eco_hold_buffer_pct 10
 set eco_max_displacement 20
 
+# Last ECO round
+set eco_final_setup_margin 20
+set eco_final_hold_margin 8
+
 # Port registers and clock pins in the ECO
 # The specification holds port registers within 5% of the period (44.4 ps)
 # of the mean clock arrival. The flow's figures, with derates, read about 7%
