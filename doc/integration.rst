@@ -10,13 +10,12 @@ These notes give what you need to place a copy and connect it. What the
 ports and registers do is in the *Logit processor interface guide*, which
 is named below by section wherever you need it.
 
-Every position and figure here comes from run release-4 (commit 2592db1),
-the latest layout that was built whole. That layout is not signed off, and
-its open items are listed at the end. The release run will renew the
-positions and figures, so take them from the views of the release that you
-integrate. A release hands over, in ``build/logit_proc/``, the GDS
-(``final.gds``) and in ``views/`` the views below, which ``make views``
-writes and ``make check-views`` holds against the final layout.
+Every position and figure here comes from run release-6 (commit d625eac),
+the release build, unless another run is named beside it. That layout is
+not signed off, and its open items are listed at the end. A release hands
+over, in ``build/logit_proc/``, the GDS (``final.gds``) and in ``views/``
+the views below, which ``make views`` writes and ``make check-views`` holds
+against the final layout.
 
 ================================= ==================================================
 File                              Contents
@@ -34,15 +33,16 @@ File                              Contents
 
 Use ``logit_proc.v`` with the SPEF for timing and simulation, and
 ``logit_proc_physical.v`` for LVS and power, since a filler or tap has no
-connection other than its supply pins. Figures below that name run views-1
-come from the release-4 layout as well, and those that name run minview-1
-or viewload-1 from the release-5 layout.
+connection other than its supply pins. Figures that name run views-1 come
+from the release-4 layout, and those that name run minview-1 or viewload-1
+from the release-5 layout, whose floorplan, pins and route up to the ECO
+are those of release-6.
 
 Outline
 -------
 
 Positions are in micrometres, in the block's own coordinates for R0, with
-the origin at the southwest corner of the bounding box (run release-4).
+the origin at the southwest corner of the bounding box.
 
 =========================== ==============================================
 Item                        Value
@@ -65,8 +65,8 @@ Pins
 ----
 
 Every signal pin is a 0.24 um by 0.024 um shape on M4 or M5 that touches the
-edge. The tables give the centre of each pin as it stands in the release-4
-abstract, whose pin shapes match its final database pin for pin. Along each
+edge. The tables give the centre of each pin as it stands in the release-6
+abstract, whose pin shapes match its final DEF pin for pin. Along each
 group the pins follow the dictionary order of their port names, with bit 0
 first.
 
@@ -155,43 +155,46 @@ AHB-Lite (``h*``, ``hclk`` aside)           ``hclk`` 1000       1000
 Every port in scan shift                    its own  4000       4000
 =========================================== ======== ========== ==========
 
-The delays count from the mean arrival of the clock at the block's own port
-registers, not from the clock pin. In release-4 that mean arrival is 408 ps
-after the ``clk`` pin at SS and 267 ps at FF, and 161 ps and 101 ps after the
-``hclk`` pin. Your flip-flops on the far side of each interface must be
-clocked at that same instant, so build your clock tree to the block's clock
-pins with the block's insertion delay, which the Liberty views carry as
-their minimum and maximum clock-tree paths (``clk`` 295 ps to 527 ps and
-``hclk`` 103 ps to 149 ps at SS in release-4). Then a signal that your
-flip-flop launches must reach the block's pin within 400 ps, and a block
-output leaves you 400 ps (``s_logit_tready``) or 445 ps (candidate
-outputs) from the pin to your flip-flop, setup included. How the block
-spends the rest of the cycle is derived in the *Logit processor plan*,
-section Timing budget.
+The delays count from the mean arrival of the clock at the block's
+registers, not from the clock pin. That mean arrival is 374 ps after the
+``clk`` pin at SS and 244 ps at FF, and 140 ps and 88 ps after the ``hclk``
+pin. Your flip-flops on the far side of each interface must be clocked at
+that same instant, so build your clock tree to the block's clock pins with
+the block's insertion delay, which the Liberty views carry as their minimum
+and maximum clock-tree paths (``clk`` 259 ps to 447 ps and ``hclk`` 89 ps to
+163 ps at SS). Then a signal that your flip-flop launches must reach the
+block's pin within 400 ps, and a block output leaves you 400 ps
+(``s_logit_tready``) or 445 ps (candidate outputs) from the pin to your
+flip-flop, setup included. How the block spends the rest of the cycle is
+derived in the *Logit processor plan*, section Timing budget.
 
 ``rst_n`` has no budget, since it is asserted asynchronously. The block
 bounds its delay from the pin to the reset synchronizers to one core
 period. ``hresetn`` has the AHB-Lite budget.
 
-The sign-off timing of release-4 in mode ``func``, on the extracted layout,
-gave these worst slacks at the ports, with setup at SS and hold at FF.
+The sign-off timing in mode ``func``, on the extracted layout, gave these
+worst slacks at the ports, with setup at SS and hold at FF. They are the
+worst of the paths that start or end at a port of each interface in
+sign-off's own records of each end point.
 
 ================== ============ ============ ============ ============
 Interface          Input setup  Input hold   Output setup Output hold
 ================== ============ ============ ============ ============
-Logit stream       +85.7 ps     -32.7 ps     +113.9 ps    +123.4 ps
-Candidate stream   +54.3 ps     +30.7 ps     +102.3 ps    +33.4 ps
-AHB-Lite           +571.4 ps    +5.7 ps      +578.4 ps    +62.0 ps
-Scan ports         +91.4 ps     -19.8 ps     +81.1 ps     +69.9 ps
+Logit stream       +37.0 ps     +9.3 ps      +97.7 ps     +123.1 ps
+Candidate stream   +72.9 ps     +30.7 ps     +242.7 ps    +35.7 ps
+AHB-Lite           +597.9 ps    +6.0 ps      +634.9 ps    +63.9 ps
+Scan ports         +117.8 ps    +10.8 ps     +76.7 ps     +72.3 ps
 ================== ============ ============ ============ ============
 
-The two hold misses come from port registers whose clock arrives late. In
-release-4, 79 of the 244 port registers of ``clk`` are more than the
-allowed 44.4 ps from the mean arrival, the worst (``beat_data[98]``,
-behind ``s_logit_tdata[98]``) by 98.1 ps at SS. Until that is closed, an
-input that changes right at the clock edge can break hold at FF, so give
-the logit inputs at least 33 ps and the scan inputs at least 21 ps of
-minimum delay on your side.
+Every port meets its budget with a minimum external delay of 0. The closest
+figures are the hold of ``hwdata[27]`` (+6.0 ps) and of
+``s_logit_tdata[115]`` (+9.3 ps) at FF, and the setup of ``s_logit_tid[4]``
+(+37.0 ps) at SS. The port registers of ``clk`` lie within 38.6 ps of the
+mean arrival at SS and 44.0 ps at FF, against the allowed 44.4 ps, the
+latest being ``u_logit_ingress.beat_data[82]_reg`` at both corners. The ECO
+moves the clock branches above the late ingress registers on the west edge
+up the tree (run eco-1), so a later layout can spread them differently. Take
+the port figures of the release that you integrate.
 
 Clocks and resets
 -----------------
@@ -270,40 +273,41 @@ Power
 -----
 
 The block's supply pins are its M9 straps, 1.6 um wide and 21.6 um apart,
-14 for each net (run release-4). VDD strap n has its centre at
+14 for each net. VDD strap n has its centre at
 x = 10.16 + 21.6 n and VSS strap n at x = 8.16 + 21.6 n, for n = 0 to 13.
 The seven straps of each net over the west leg (n = 0 to 6) run from
 y = 2.151 to 226.809, and the seven over the southeast leg (n = 7 to 13) from
 y = 2.151 to 115.64. Your grid feeds the block on these shapes only.
 
-The sign-off run of release-4 measured the static drop at the workload's
-power, 111.5 mW at the typical corner (0.7 V), with ideal supplies on the
-14 pin shapes of each net. That is 159 mA on each rail for each copy. The
-power rests on typical-only SRAM models, so it and the drop are estimates.
+Sign-off measured the static drop at the workload's power, 108.1 mW at the
+typical corner (0.7 V), with ideal supplies on the 14 pin shapes of each
+net. That is 154 mA on each rail for each copy. The power rests on
+typical-only SRAM models, so it and the drop are estimates.
 
 ======= ============ =========== =======================================
 Rail    Drop         Of 0.7 V    Left within 2% at the M9 pins
 ======= ============ =========== =======================================
-VDD     12.3 mV      1.76%       0.24% (1.7 mV)
-VSS     11.3 mV      1.61%       0.39% (2.7 mV)
+VDD     10.8 mV      1.55%       0.45% (3.2 mV)
+VSS     10.5 mV      1.51%       0.49% (3.5 mV)
 ======= ============ =========== =======================================
 
 The drop in your grid adds to the block's. If the 2% is to hold from your
 supply to the block's cells, your grid must keep its own drop at the M9
-pins within the last column, at 159 mA per copy. Note that the *Logit
+pins within the last column, at 154 mA per copy. Note that the *Logit
 processor plan*, section Power grid, counts the whole 2% as the block's
 share, which leaves your grid nothing. A larger share for your grid needs
 wider or denser straps in the block (``pdn_straps`` in
 ``flow/settings.tcl``). The flow's own drop check at placement, at the plan's
-estimate of 90 mW, gave 8.6 mV (1.23%) on VDD (run release-4), and the
-straps were sized by it.
+estimate of 90 mW, gave 8.6 mV (1.23%) on VDD and 8.9 mV (1.27%) on VSS,
+and the straps were sized by it.
 
 Scan
 ----
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths come from
-the stitching of release-4, and the scan shift simulation of its final
-database shifted every chain at that length.
+the stitching, and the floorplan check traced the same lengths through the
+routed database after the ECO. The scan shift simulation of ``make signoff``
+shifted every chain of the final database at that length (SCAN SHIFT PASS).
 
 =================================== ======== ============== ===============
 Chains                              Clock    Flip-flops     At ``scan_out``
@@ -323,28 +327,30 @@ and run both clocks at 10 ns. Every port then has 4 ns outside the block.
 Hold ``scan_en`` at 0 in functional operation. Both SDCs set ``scan_en`` as
 a constant, so no mode times it as it switches, and no capture mode is
 constrained. ``scan_en`` reaches 19,591 pins (every scan flip-flop and 198
-clock gates) through 675 buffers in release-4, and the delay through that
-tree has not been measured. Switch it only while both clocks are stopped.
-The memories lose their contents in a shift, so apply both resets and load
-the memories again afterwards.
+clock gates) through 675 buffers, counted in the final database, and the
+delay through that tree has not been measured. Switch it only while both
+clocks are stopped. The memories lose their contents in a shift, so apply
+both resets and load the memories again afterwards.
 
-In release-4 scan shift meets setup with 485 ps to spare at SS, but hold
-misses by 0.4 ps at SS and by 37.6 ps at FF (359 endpoints), most of them
-on SI pins, and ``scan_in[8]`` misses hold at FF by 20.2 ps.
+Sign-off's timing of scan shift meets setup with 690.9 ps to spare at SS
+and hold with 10.0 ps at SS and 1.4 ps at FF. The closest scan port is
+``scan_in[4]``, with 8.1 ps of hold at FF.
 
 Routing over the block
 ----------------------
 
-Inside the L the block uses every metal layer. Its signals and clock run
-on M2 to M7, and sign-off found no signal net above M7 in release-4. M8 and
-M9 carry only the block's grid, with M8 running east to west and M9 north
-to south as the supply pins.
+Inside the L the block uses every metal layer. Its signals and clock run on
+M2 to M7, and sign-off found no signal wire on M8 or M9. M8 and M9 carry
+only the block's grid, with M8 running east to west and M9 north to south as
+the supply pins.
 
-The abstract obstructs M1 to M9 over the whole L and no other layer (run
-views-1). You can therefore route no signal and no strap of your own across
-the block, and your wires must go around it, but the pad layer above the
-M9 supply pins is yours. Over the notch every layer is free, and the
-verifier may use all of them.
+The abstract obstructs M1 to M9 over the whole L and no other layer. You
+can therefore route no signal and no strap of your own across the block,
+and your wires must go around it, but the pad layer above the M9 supply
+pins is yours. Over the notch every layer is free, and the verifier may use
+all of them. The floorplan check of ``make signoff`` found the notch empty
+of rows, cells and wires in the final layout.
+
 Timing models
 -------------
 
@@ -361,19 +367,25 @@ set the load that your level puts on each port. At no load the model gives
 the flat arrival of the routed block with nothing on the port, and the
 table adds the port driver's delay into your load. The pin capacitance of
 an input is the block's own, about 0.9 fF on an AHB-Lite input, with no
-external load in it.
+external load in it (run viewload-1).
 
 The model constraints also leave out ``set_load``. The tool sets the port
-loads aside while it works, but OpenSTA keeps the load that a net's
-reduced parasitics were first timed with, and the port budgets' clock
-arrival times the design while the constraints are read. With the loads
-kept, each output's arc started from the arrival at the constraints' load
-and its table added that load again, 22.7 ps at 10 fF on ``hreadyout`` at
-SS, and each input's pin capacitance carried 5 fF or 10 fF too much (run
-viewload-1). The flow now stops when a port of the model constraints has a
-load. For the same reason, a ``set_load`` given after the design has been
-timed is not applied correctly in OpenSTA, so set the loads before the
-first timing command in any session that reads the SPEF.
+loads aside while it works, but OpenSTA keeps the load that a net's reduced
+parasitics were first timed with, and the port budgets' clock arrival times
+the design while the constraints are read. With the loads kept, each
+output's arc started from the arrival at the constraints' load and its table
+added that load again, 22.7 ps at 10 fF on ``hreadyout`` at SS, and each
+input's pin capacitance carried 5 fF or 10 fF too much (run viewload-1). The
+flow now stops when a port of the model constraints has a load. For the same
+reason, a ``set_load`` given after the design has been timed is not applied
+correctly in OpenSTA, so set the loads before the first timing command in
+any session that reads the SPEF.
+
+Note that release-6 was built before the model constraints lost their loads,
+so its two models still carry them. Its SS model gives ``hready`` a pin
+capacitance of 10.9 fF and ``s_logit_tvalid`` 5.9 fF, and each output's arc
+counts its load twice, as run viewload-1 found for models written this way.
+Write the models again from a later commit before you use them.
 
 Every output has two clock-to-output arcs from the clock of its registers.
 The first holds the longest path and the second the shortest. A timing tool
@@ -415,11 +427,11 @@ views-1), and a model without the shortest-path arcs misses by 131.3 ps at
 SS on ``hreadyout`` (run minview-1).
 
 Until run viewload-1 the check gave the model its loads in farads where
-OpenSTA takes femtofarads, so the model was timed at no load and matched
-the flat analysis at 10 fF only because it counted the load twice. The
-check now reads each load back and fails when one differs from the flat
-figure. With the loads in place, the models written before run viewload-1
-miss by up to 29.1 ps at SS and 13.1 ps at FF on every group of outputs.
+OpenSTA takes femtofarads, so the model was timed at no load and matched the
+flat analysis at 10 fF only because it counted the load twice. The check now
+reads each load back and fails when one differs from the flat figure. With
+the loads in place, the models written before run viewload-1 miss by up to
+29.1 ps at SS and 13.1 ps at FF on every group of outputs.
 
 =========================================== ========= ========= ================
 Ports and figure                            SS (ps)   FF (ps)   SS against the
@@ -467,10 +479,10 @@ Every path exception that the timer holds after reading the constraints is
 matched against the loop, its ``-from`` against the start points and their
 clock, its ``-to`` against the end points and their clock and its
 ``-through`` against the fan-in, and one that matches on every side it
-names touches the loop. In release-4 no exception touches the loop, but
-the loop misses the cycle by 68.1 ps into the entries' clock gates and by
-29.2 ps into their registers, while the stage registers have 104.6 ps to
-spare (run views-1).
+names touches the loop. None of the 10 exceptions touches the loop, and
+the loop closes in one cycle with 28.1 ps to spare into the entries'
+registers, 6.1 ps into their clock gates and 193.7 ps into the stage
+registers.
 
 Checks of the views
 -------------------
@@ -497,24 +509,34 @@ Check                             What it holds
                                   the loop, and a check on every end pin.
 ================================= ===============================================================
 
-Open items of release-4
+In release-6, ``make check-views`` passed all five checks. The timing
+models passed the earlier form of their check, which times them at no
+load, so that result does not hold for the models at your loads.
+
+Open items of release-6
 -----------------------
 
-These affect integration and are not yet fixed:
+Sign-off of release-6 gave SIGNOFF FAIL with 25 checks passed. These items
+affect integration and are not yet fixed:
 
-- The unconverged detailed route left wires of ten signal nets on M2 and M3
-  inside the notch, up to x = 162.73 and y = 158.49, with their V2 vias.
-  The abstract does not show them, so the notch of this layout is not
-  clear for the verifier. The floorplan check and the abstract check both
-  fail on them.
-- The GDS carries the notch's placement blockage as a shape on layer 31/0,
-  which the kit's layer map does not name. Leave that layer out when you
-  merge the GDS.
+- Setup at SS misses by 24.2 ps on 15 end points, 203.4 ps in all, from
+  ``u_context_lookup.stage_beat[1][20]_reg`` to
+  ``u_context_lookup.ancestor_enable[0]_reg``. The ECO moved the clock
+  branches above the late port registers on the west edge earlier, and the
+  registers that share those branches lost setup on the paths into them (run
+  eco-1). The failing end point is clocked by ``clkbuf_6_21__f_clk_regs``,
+  which the ECO lifted two levels. Every port meets its budget, and hold is
+  met at every corner (+1.4 ps at FF).
+- The checks clocks and electrical fail only because their rows in
+  ``signoff/pending`` no longer match a failure. Both classes now pass
+  their limits, with the port registers of ``clk`` within 38.6 ps of their
+  mean at SS.
+- The timing models of release-6 carry the constraints' port loads, as
+  described under Timing models. Write them again from a later commit.
+- The timing models carry no OCV derate, as described under Timing models.
+- The GDS carries the notch's placement blockage as one shape on layer
+  31/0, from (149.04, 114.48) to (293.76, 226.8), which the kit's layer map
+  does not name. Leave that layer out when you merge the GDS.
 - No route of a parent onto the abstract has been tried. Whether your
   router reaches the pins, whose shapes lie inside the abstract's
   obstructions on their own layers, is not checked.
-- The timing models carry no OCV derate, as described under Timing models.
-  Those of release-4 also give each output's longest clock-to-output for
-  the shortest, and the flow adds the shortest path from run minview-1 on.
-- The block itself misses timing, routing, DRC and LVS, as the README's
-  table of targets lists.
