@@ -51,6 +51,8 @@ stitch-1       eef2857    global route     -9.4     -0.03    -1.5   0         - 
 pdn-1          trial      clock tree       -3.4     -0.01    -2.5   -         -     -             M5 and M6 at 10.8 um rejected, drop 3.18%
 ports-1        trial      clock tree       -17.6    -0.03    -29.3  -         -     -             port registers on one branch, spread grew to 108 ps, rejected
 release-5      d6a0d52    sign-off         -0.25    -0.00    -13.4  0         0     30,173        SIGNOFF OPEN, 25 passed, slack, clocks, electrical open
+eco-1          d625eac    ECO on release-5 -26.8    -0.22    -16.8  0         0     -             lift of port branches and a second ECO round, trials
+release-6      7497ea4    sign-off         -12.7    -0.04    +6.5   0         0     30,226        SIGNOFF FAIL, slack open, drc and lvs on a stale GDS; clocks, electrical, hold pass in the first invocation
 views-1        dfc81a7    hand-off views   -278.6   -109.9   -37.6  -         -     30,485        release-4 views checked, models 137.4 ps late, loop -68.1 ps
 minview-1      2f08e52    hand-off views   -        -        -      -         -     -             shortest-path arcs in the models, timing views pass at SS and FF
 viewload-1     95dc1b2    hand-off views   -        -        -      -         -     -             models without the constraints' loads, timing views pass at SS and FF at those loads

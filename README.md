@@ -12,13 +12,13 @@ northeast quarter holds the verifier.
 
 **Status: not signed off.** The RTL passes its testbench against the
 reference model at K = 48, and K = 96 meets the throughput as well. The RTL
-is frozen at commit 506b740 (see below). Run release-5 is the first layout
-whose detailed routing converged: global routing left no overflow, the
-router ended with no violation, and sign-off passed routing, drc and lvs.
-Setup, hold, slew and clock arrival still miss by a few picoseconds, as
-listed in `signoff/pending` and below. The congestion of earlier runs came
-from the scan stitching, which ran the chains across the whole die (run
-congestion-1).
+is frozen at commit 506b740 (see below). In run release-6 the post-route
+ECO moved the clock branches of the west-edge port registers earlier and
+ran two more rounds on extracted parasitics. Sign-off's clocks,
+electrical and hold checks then passed, and setup at SS is the one design
+miss left, -12.7 ps on 5 endpoints (runs release-6 and eco-1). That run's
+second invocation failed drc and lvs on a stale GDS, a fault of the
+Makefile described in the run record. The release run has not been made.
 
 ## Targets and results
 
@@ -122,19 +122,18 @@ At 53% utilization the floorplan gives this outline (run release-3):
 
 ## Open items
 
-- Setup misses by 0.25 ps on one survivor-queue path, and hold by 13.4 ps
-  at FF on five scan links from the context lookup's host data registers to
-  the configuration registers (run release-5). The post-route ECO repairs
-  on the route stage's parasitics read back in a session of its own, which
-  showed these links 3.9 ps better than the route stage's own extraction.
-  Larger margins, padding beside the new cells and extraction in the ECO's
-  session each stopped the router (DRT-1231, DRT-0206), so the ECO keeps
-  the form that routed clean.
-- The port registers of `clk` spread 64.1 ps from their mean at SS against
-  44.4 ps, and one `hclk` clock pin has 64.3 ps of slew at TT against 60 ps
-  (run release-5). A clock branch of their own spread the port registers
-  further (run ports-1).
-- One pin is 0.1 ps over the slew limit at SS (run release-5).
+- Setup at SS misses by 12.7 ps on 5 endpoints from
+  `u_context_lookup.stage_beat` to `u_context_lookup.ancestor_enable`
+  (run release-6). The lift of the ingress clock branches moved the
+  capture registers earlier and loaded the launch branch. The ECO's repair
+  reads the nets of resized cells with no wire while it works, so its own
+  view is optimistic. Lifting only the port registers, not their whole
+  branch, is the next step.
+- The Makefile gives `final.def` as a side output of `final.odb`, so a
+  rerun of the finish stage in an existing build does not stream the GDS
+  again (run release-6, second invocation). A build from an empty folder is
+  not affected.
+- Run release-6's port registers of `clk` pass with 0.4 ps to spare at FF.
 - The survivor queue's row clock gates are still clocked ahead of the
   registers that drive their enables. Their enable paths meet timing after
   the repairs, but the tree does not close them by construction.
