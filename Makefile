@@ -209,9 +209,12 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asa
 	$(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-$(BUILD)/final.gds: $(BUILD)/final.def flow/scripts/stream_gds.py
-	@echo "make: gds, $(notdir $<) to $(notdir $@)"
-	$(TIME) $(PYTHON_EXE) flow/scripts/stream_gds.py --def $< --top $(TOP) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+# The GDS follows the final database, which writes the DEF beside it: the DEF
+# alone, a target without a recipe, left a GDS from an earlier finish stage
+# in place in run release-6.
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/final.def flow/scripts/stream_gds.py
+	@echo "make: gds, final.def to $(notdir $@)"
+	$(TIME) $(PYTHON_EXE) flow/scripts/stream_gds.py --def $(BUILD)/final.def --top $(TOP) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty 'fakeram.*' --out $@ 2>&1 | tee $(LOGS)/final_gds.log
 	@test -s $@
 

@@ -176,6 +176,14 @@ set eco_hold_margin 5
 set eco_hold_buffer_pct 10
 set eco_max_displacement 20
 
+# Second ECO round
+# In run release-6 the second round, at no margin, reached +0.4 ps of setup
+# in its own view and -24.2 ps once extracted, 3 ps better than before it;
+# the last round, at 20 ps, gained 11.5 ps. The repair's view reads the nets
+# of new and resized cells without parasitics, so the second round also
+# repairs to a margin.
+set eco_second_setup_margin 10
+
 # Last ECO round
 set eco_final_setup_margin 20
 set eco_final_hold_margin 8
@@ -183,9 +191,9 @@ set eco_final_hold_margin 8
 # Port registers and clock pins in the ECO
 # The specification holds port registers within 5% of the period (44.4 ps)
 # of the mean clock arrival. The flow's figures, with derates, read about 7%
-# above sign-off's (run release-5). A lifted branch loads the net that it
-# joins and delays the branches beside it, which took one of them from
-# about +36 to +45 ps (run eco-1), so branches are lifted from +30 ps.
+# above sign-off's (run release-5). A lifted branch loaded the net that it
+# joined and delayed the branches beside it, which took one of them from
+# about +36 to +45 ps (run eco-1), so port registers move from +30 ps.
 set eco_port_lift_ps 30
 set eco_port_aim_ps 25
 set eco_far_clock_pin_um 50

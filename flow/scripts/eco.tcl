@@ -7,6 +7,9 @@ source flow/timing.tcl
 set reports $::env(FLOW_REPORTS)
 file mkdir $reports
 set round [file rootname [file tail $::env(FLOW_OUT)]]
+if {$round eq "11_eco"} {
+    set eco_setup_margin $eco_second_setup_margin
+}
 set_thread_count $::env(FLOW_THREADS)
 
 read_built_design [file rootname $::env(FLOW_IN)].spef
@@ -130,16 +133,22 @@ proc mean_clock_arrivals {} {
     return $means
 }
 
-# Lift the clock branches of late port registers
+# Give late port registers clock leaves of their own, fed from higher up
 # The ingress registers sit on the west edge, 60 to 90 um from the taps of
 # the tree, and were clocked up to 64 ps after the mean against the 44 ps
-# that the specification allows (run release-5). A branch buffer above
-# registers later than lift_ps is moved up one or two levels, to the net
-# that feeds its parent, which saves that parent's stage. The height is the
-# least that brings the branch's port registers within aim_ps of the mean.
-proc lift_port_branches {lift_ps aim_ps} {
+# that the specification allows (run release-5). Run release-6 lifted whole
+# branch buffers instead, and the other registers under them moved with
+# them: u_context_lookup.ancestor_enable was clocked 69 ps earlier and missed
+# setup by 12.7 ps. Here only the port registers move. The port registers of
+# each late leaf get a new buffer of the leaf's cell, placed at their centre
+# and fed from the net above one or two of the leaf's ancestors, which saves
+# those stages; the other registers keep their leaf. The height is the least
+# that brings the leaf's port registers within aim_ps of the mean, and never
+# more than aim_ps before it.
+proc split_port_leaves {lift_ps aim_ps} {
+    set block [ord::get_db_block]
     set means [mean_clock_arrivals]
-    set branches {}
+    set leaves {}
     foreach inst [port_registers] {
         set pin [get_pins [$inst getName]/CLK]
         set clocks [get_property $pin clocks]
@@ -147,57 +156,78 @@ proc lift_port_branches {lift_ps aim_ps} {
             continue
         }
         set offset [expr {[get_property $pin arrival_max_rise] - [dict get $means [get_name [lindex $clocks 0]]]}]
-        set branch [pin_driver [pin_driver $inst CLK] A]
-        if {![is_clock_buffer $branch]} {
-            continue
+        set leaf [pin_driver $inst CLK]
+        if {[is_clock_buffer $leaf]} {
+            dict lappend leaves $leaf [list $inst $offset]
         }
-        if {![dict exists $branches $branch]} {
-            dict set branches $branch [list $offset $offset]
-        }
-        lassign [dict get $branches $branch] latest earliest
-        dict set branches $branch [list [expr {max($latest, $offset)}] [expr {min($earliest, $offset)}]]
     }
-    set lifted {}
-    dict for {branch offsets} $branches {
-        lassign $offsets latest earliest
+    set moves {}
+    dict for {leaf registers} $leaves {
+        set offsets [lmap register $registers {lindex $register 1}]
+        set latest [tcl::mathfunc::max {*}$offsets]
+        set earliest [tcl::mathfunc::min {*}$offsets]
         if {$latest <= $lift_ps} {
             continue
         }
-        set parent $branch
+        set ancestor $leaf
         set chosen ""
         for {set height 1} {$height <= 2} {incr height} {
-            set parent [pin_driver $parent A]
-            if {![is_clock_buffer $parent]} {
+            set ancestor [pin_driver $ancestor A]
+            if {![is_clock_buffer $ancestor]} {
                 break
             }
-            set gain [expr {[pin_arrival $branch A] - [pin_arrival $parent A]}]
+            set gain [expr {[pin_arrival $leaf A] - [pin_arrival $ancestor A]}]
             if {$earliest - $gain < -$aim_ps} {
                 break
             }
-            set chosen [list $parent $height $gain]
+            set chosen [list $ancestor $height $gain]
             if {$latest - $gain <= $aim_ps} {
                 break
             }
         }
         if {$chosen eq ""} {
-            puts [format "eco: branch %s, port registers %+.1f to %+.1f ps from the mean, not lifted" \
-                [$branch getName] $earliest $latest]
+            puts [format "eco: leaf %s, %d port registers %+.1f to %+.1f ps from the mean, not split" \
+                [$leaf getName] [llength $registers] $earliest $latest]
             continue
         }
-        lassign $chosen parent height gain
-        lappend lifted [list $branch [[$parent findITerm A] getNet] [pin_driver $branch A]]
-        puts [format "eco: branch %s, port registers %+.1f to %+.1f ps from the mean, lifted %d levels to %s (%.1f ps)" \
-            [$branch getName] $earliest $latest $height [[[$parent findITerm A] getNet] getName] $gain]
+        lassign $chosen ancestor height gain
+        set source [[$ancestor findITerm A] getNet]
+        lappend moves [list $leaf $source [lmap register $registers {lindex $register 0}]]
+        puts [format "eco: leaf %s, %d port registers %+.1f to %+.1f ps from the mean, split %d levels up to %s (%.1f ps)" \
+            [$leaf getName] [llength $registers] $earliest $latest $height [$source getName] $gain]
     }
-    foreach move $lifted {
-        lassign $move branch net
-        set iterm [$branch findITerm A]
-        $iterm disconnect
-        $iterm connect $net
+    set count 0
+    foreach move $moves {
+        lassign $move leaf source registers
+        set xs {}
+        set ys {}
+        foreach register $registers {
+            lassign [$register getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        while {[$block findInst clkbuf_port_$count] ne "NULL" || [$block findNet clknet_port_$count] ne "NULL"} {
+            incr count
+        }
+        set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_port_$count]
+        set net [odb::dbNet_create $block clknet_port_$count]
+        $net setSigType CLOCK
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $net
+        foreach register $registers {
+            set iterm [$register findITerm CLK]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        incr count
     }
 
     # Remove the buffers left with no load
-    set candidates [lmap move $lifted {lindex $move 2}]
+    set candidates [lmap move $moves {lindex $move 0}]
     while {[llength $candidates]} {
         set candidates [lassign $candidates inst]
         if {![is_clock_buffer $inst] || [[$inst findITerm Y] getNet] eq "NULL"} {
@@ -218,7 +248,7 @@ proc lift_port_branches {lift_ps aim_ps} {
             lappend candidates $parent
         }
     }
-    return [llength $lifted]
+    return [llength $moves]
 }
 
 # Buffer the register clock pins far from their driver
@@ -272,12 +302,12 @@ proc buffer_far_clock_pins {distance_um slew_ps buffer_cell} {
 # Slew and load come first, then setup in rounds, then hold with the scan
 # paths timed, which the functional constraints hold off.
 global_route -start_incremental
-# Move clock branches in the first round only
-# The second round then repairs on parasitics extracted from the moved tree.
-set lifted 0
+# Split the port registers' clock leaves in the first round only
+# The later rounds then repair on parasitics extracted from the new tree.
+set split 0
 set far_pins 0
 if {[file rootname [file tail $::env(FLOW_IN)]] eq "9_route"} {
-    set lifted [lift_port_branches $eco_port_lift_ps $eco_port_aim_ps]
+    set split [split_port_leaves $eco_port_lift_ps $eco_port_aim_ps]
     set far_pins [buffer_far_clock_pins $eco_far_clock_pin_um $eco_far_clock_pin_slew_ps $eco_clock_pin_buffer]
 }
 set repair_start [clock seconds]
@@ -357,7 +387,7 @@ set after [report_corner_slack "eco: extracted"]
 
 set summary [cell_summary]
 set figures [list \
-    "Clock branches lifted" $lifted \
+    "Port clock leaves split" $split \
     "Clock pins buffered" $far_pins \
     "Nets routed again" $rerouted \
     "Detailed route (min)" [format %.1f $detail_minutes] \
