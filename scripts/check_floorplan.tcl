@@ -472,9 +472,12 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     }
     lappend lengths $length
 }
+# Every flip-flop with a scan input counts, of any drive strength: the
+# repairs resize some of the scan cells (104 in run release-6), which a count
+# of the scan cell's own name alone missed.
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $scan_cell} {
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [[$inst getMaster] findMTerm SI] ne "NULL"} {
         incr scan_flops
         if {![dict exists $visited [$inst getName]]} {
             lappend faults "[$inst getName] is on no chain"
