@@ -191,11 +191,15 @@ set eco_final_hold_margin 8
 # Port registers and clock pins in the ECO
 # The specification holds port registers within 5% of the period (44.4 ps)
 # of the mean clock arrival. The flow's figures, with derates, read about 7%
-# above sign-off's (run release-5). A lifted branch loaded the net that it
-# joined and delayed the branches beside it, which took one of them from
-# about +36 to +45 ps (run eco-1), so port registers move from +30 ps.
+# above sign-off's (run release-5). Leaves whose port registers lie more
+# than 30 ps after the mean are split. In run split-1 a new BUFx16f leaf at
+# the registers, with 5 of them on it and 90 um of wire before it, took
+# 34.6 ps from its input to theirs, which gives the leaf's delay; a copy of
+# the branch buffer, driving one wire of 40 to 90 um to it, is given the
+# same.
 set eco_port_lift_ps 30
-set eco_port_aim_ps 25
+set eco_port_leaf_delay_ps 35
+set eco_port_branch_delay_ps 35
 set eco_far_clock_pin_um 50
 set eco_far_clock_pin_slew_ps 55
 set eco_clock_pin_buffer BUFx4f_ASAP7_75t_L

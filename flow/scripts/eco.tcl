@@ -133,19 +133,29 @@ proc mean_clock_arrivals {} {
     return $means
 }
 
-# Give late port registers clock leaves of their own, fed from higher up
+# Give late port registers clock leaves of their own
 # The ingress registers sit on the west edge, 60 to 90 um from the taps of
 # the tree, and were clocked up to 64 ps after the mean against the 44 ps
 # that the specification allows (run release-5). Run release-6 lifted whole
 # branch buffers instead, and the other registers under them moved with
 # them: u_context_lookup.ancestor_enable was clocked 69 ps earlier and missed
-# setup by 12.7 ps. Here only the port registers move. The port registers of
-# each late leaf get a new buffer of the leaf's cell, placed at their centre
-# and fed from the net above one or two of the leaf's ancestors, which saves
-# those stages; the other registers keep their leaf. The height is the least
-# that brings the leaf's port registers within aim_ps of the mean, and never
-# more than aim_ps before it.
-proc split_port_leaves {lift_ps aim_ps} {
+# setup by 12.7 ps. Run split-1 fed new leaves from the net above the branch
+# buffer, at the registers, and the long wires that this hung on that net
+# delayed every branch beside it by 20 ps (setup -32.0 ps).
+#
+# Here only the port registers move, and the nets above them gain pins but
+# no long wire. Each late leaf's port registers get a new leaf buffer of the
+# leaf's cell at their centre, fed in one of two ways:
+#   beside:  from the leaf's own input net, which already reaches there; it
+#            saves the leaf's load, an arrival of about the leaf's input
+#            plus leaf_delay_ps;
+#   copy:    from a new copy of the branch buffer above the leaf, placed at
+#            that buffer and fed from its input net, so that the copy drives
+#            one wire to the new leaf; an arrival of about the branch's
+#            input plus branch_delay_ps plus leaf_delay_ps.
+# The form whose arrival lies nearest the mean is taken, where that brings
+# the leaf's latest port register nearer the mean.
+proc split_port_leaves {lift_ps leaf_delay_ps branch_delay_ps} {
     set block [ord::get_db_block]
     set means [mean_clock_arrivals]
     set leaves {}
@@ -155,10 +165,11 @@ proc split_port_leaves {lift_ps aim_ps} {
         if {[llength $clocks] != 1} {
             continue
         }
-        set offset [expr {[get_property $pin arrival_max_rise] - [dict get $means [get_name [lindex $clocks 0]]]}]
+        set mean [dict get $means [get_name [lindex $clocks 0]]]
+        set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
         set leaf [pin_driver $inst CLK]
         if {[is_clock_buffer $leaf]} {
-            dict lappend leaves $leaf [list $inst $offset]
+            dict lappend leaves $leaf [list $inst $offset $mean]
         }
     }
     set moves {}
@@ -169,36 +180,47 @@ proc split_port_leaves {lift_ps aim_ps} {
         if {$latest <= $lift_ps} {
             continue
         }
-        set ancestor $leaf
-        set chosen ""
-        for {set height 1} {$height <= 2} {incr height} {
-            set ancestor [pin_driver $ancestor A]
-            if {![is_clock_buffer $ancestor]} {
-                break
-            }
-            set gain [expr {[pin_arrival $leaf A] - [pin_arrival $ancestor A]}]
-            if {$earliest - $gain < -$aim_ps} {
-                break
-            }
-            set chosen [list $ancestor $height $gain]
-            if {$latest - $gain <= $aim_ps} {
-                break
+        set mean [lindex $registers 0 2]
+        set branch [pin_driver $leaf A]
+        set forms [list beside [expr {[pin_arrival $leaf A] + $leaf_delay_ps - $mean}]]
+        if {[is_clock_buffer $branch]} {
+            lappend forms copy [expr {[pin_arrival $branch A] + $branch_delay_ps + $leaf_delay_ps - $mean}]
+        }
+        set form ""
+        dict for {name expected} $forms {
+            if {$form eq "" || abs($expected) < abs($best)} {
+                set form $name
+                set best $expected
             }
         }
-        if {$chosen eq ""} {
-            puts [format "eco: leaf %s, %d port registers %+.1f to %+.1f ps from the mean, not split" \
-                [$leaf getName] [llength $registers] $earliest $latest]
+        if {abs($best) >= $latest} {
+            puts [format "eco: leaf %s, %d port registers %+.1f to %+.1f ps from the mean, not split (nearest form %+.1f ps)" \
+                [$leaf getName] [llength $registers] $earliest $latest $best]
             continue
         }
-        lassign $chosen ancestor height gain
-        set source [[$ancestor findITerm A] getNet]
-        lappend moves [list $leaf $source [lmap register $registers {lindex $register 0}]]
-        puts [format "eco: leaf %s, %d port registers %+.1f to %+.1f ps from the mean, split %d levels up to %s (%.1f ps)" \
-            [$leaf getName] [llength $registers] $earliest $latest $height [$source getName] $gain]
+        lappend moves [list $leaf $branch $form [lmap register $registers {lindex $register 0}]]
+        puts [format "eco: leaf %s, %d port registers %+.1f to %+.1f ps from the mean, split %s, expected %+.1f ps" \
+            [$leaf getName] [llength $registers] $earliest $latest $form $best]
     }
     set count 0
     foreach move $moves {
-        lassign $move leaf source registers
+        lassign $move leaf branch form registers
+        while {[$block findInst clkbuf_port_$count] ne "NULL" || [$block findNet clknet_port_$count] ne "NULL"
+                || [$block findInst clkbuf_portcopy_$count] ne "NULL" || [$block findNet clknet_portcopy_$count] ne "NULL"} {
+            incr count
+        }
+        if {$form eq "copy"} {
+            set copy [odb::dbInst_create $block [$branch getMaster] clkbuf_portcopy_$count]
+            set source [odb::dbNet_create $block clknet_portcopy_$count]
+            $source setSigType CLOCK
+            lassign [$branch getLocation] x y
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            [$copy findITerm A] connect [[$branch findITerm A] getNet]
+            [$copy findITerm Y] connect $source
+        } else {
+            set source [[$leaf findITerm A] getNet]
+        }
         set xs {}
         set ys {}
         foreach register $registers {
@@ -206,15 +228,11 @@ proc split_port_leaves {lift_ps aim_ps} {
             lappend xs $x
             lappend ys $y
         }
-        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-        while {[$block findInst clkbuf_port_$count] ne "NULL" || [$block findNet clknet_port_$count] ne "NULL"} {
-            incr count
-        }
         set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_port_$count]
         set net [odb::dbNet_create $block clknet_port_$count]
         $net setSigType CLOCK
-        $buffer setLocation $x $y
+        $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $source
         [$buffer findITerm Y] connect $net
@@ -307,7 +325,7 @@ global_route -start_incremental
 set split 0
 set far_pins 0
 if {[file rootname [file tail $::env(FLOW_IN)]] eq "9_route"} {
-    set split [split_port_leaves $eco_port_lift_ps $eco_port_aim_ps]
+    set split [split_port_leaves $eco_port_lift_ps $eco_port_leaf_delay_ps $eco_port_branch_delay_ps]
     set far_pins [buffer_far_clock_pins $eco_far_clock_pin_um $eco_far_clock_pin_slew_ps $eco_clock_pin_buffer]
 }
 set repair_start [clock seconds]
