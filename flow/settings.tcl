@@ -194,12 +194,14 @@ set eco_final_hold_margin 8
 # above sign-off's (run release-5). Leaves whose port registers lie more
 # than 30 ps after the mean are split. In run split-1 a new BUFx16f leaf at
 # the registers, with 5 of them on it and 90 um of wire before it, took
-# 34.6 ps from its input to theirs, which gives the leaf's delay; a copy of
-# the branch buffer, driving one wire of 40 to 90 um to it, is given the
-# same.
+# 34.6 ps from its input to theirs, which gives the leaf's delay. In run
+# split-2 a copy of the branch buffer driving one such leaf brought its
+# registers 2 to 20 ps later than a copy's delay of 35 ps gave, most of it
+# from the other copies' pins; a shared copy drives up to seven leaves, so
+# its delay is taken as 50 ps.
 set eco_port_lift_ps 30
 set eco_port_leaf_delay_ps 35
-set eco_port_branch_delay_ps 35
+set eco_port_branch_delay_ps 50
 set eco_far_clock_pin_um 50
 set eco_far_clock_pin_slew_ps 55
 set eco_clock_pin_buffer BUFx4f_ASAP7_75t_L

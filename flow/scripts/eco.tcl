@@ -141,18 +141,21 @@ proc mean_clock_arrivals {} {
 # them: u_context_lookup.ancestor_enable was clocked 69 ps earlier and missed
 # setup by 12.7 ps. Run split-1 fed new leaves from the net above the branch
 # buffer, at the registers, and the long wires that this hung on that net
-# delayed every branch beside it by 20 ps (setup -32.0 ps).
+# delayed every branch beside it by 20 ps (setup -32.0 ps). Run split-2 gave
+# each late leaf its own copy of the branch buffer, and the copies' pins
+# (2.3 fF each, up to 8 on a net) delayed the branches beside them by about
+# 2.5 ps a copy, which took an unsplit leaf from +28 to +64 ps.
 #
-# Here only the port registers move, and the nets above them gain pins but
-# no long wire. Each late leaf's port registers get a new leaf buffer of the
+# Here only the port registers move, and each net above them gains at most
+# one pin. The port registers of a late leaf get a new leaf buffer of the
 # leaf's cell at their centre, fed in one of two ways:
 #   beside:  from the leaf's own input net, which already reaches there; it
 #            saves the leaf's load, an arrival of about the leaf's input
 #            plus leaf_delay_ps;
-#   copy:    from a new copy of the branch buffer above the leaf, placed at
-#            that buffer and fed from its input net, so that the copy drives
-#            one wire to the new leaf; an arrival of about the branch's
-#            input plus branch_delay_ps plus leaf_delay_ps.
+#   copy:    from one copy of the branch buffer above the leaf, shared by
+#            the late leaves of that branch, placed at that buffer and fed
+#            from its input net; an arrival of about the branch's input plus
+#            branch_delay_ps plus leaf_delay_ps.
 # The form whose arrival lies nearest the mean is taken, where that brings
 # the leaf's latest port register nearer the mean.
 proc split_port_leaves {lift_ps leaf_delay_ps branch_delay_ps} {
@@ -203,13 +206,16 @@ proc split_port_leaves {lift_ps leaf_delay_ps branch_delay_ps} {
             [$leaf getName] [llength $registers] $earliest $latest $form $best]
     }
     set count 0
+    set copies {}
     foreach move $moves {
         lassign $move leaf branch form registers
         while {[$block findInst clkbuf_port_$count] ne "NULL" || [$block findNet clknet_port_$count] ne "NULL"
                 || [$block findInst clkbuf_portcopy_$count] ne "NULL" || [$block findNet clknet_portcopy_$count] ne "NULL"} {
             incr count
         }
-        if {$form eq "copy"} {
+        if {$form eq "copy" && [dict exists $copies $branch]} {
+            set source [dict get $copies $branch]
+        } elseif {$form eq "copy"} {
             set copy [odb::dbInst_create $block [$branch getMaster] clkbuf_portcopy_$count]
             set source [odb::dbNet_create $block clknet_portcopy_$count]
             $source setSigType CLOCK
@@ -218,6 +224,8 @@ proc split_port_leaves {lift_ps leaf_delay_ps branch_delay_ps} {
             $copy setPlacementStatus PLACED
             [$copy findITerm A] connect [[$branch findITerm A] getNet]
             [$copy findITerm Y] connect $source
+            dict set copies $branch $source
+            puts "eco: [$copy getName] copies [$branch getName]"
         } else {
             set source [[$leaf findITerm A] getNet]
         }
