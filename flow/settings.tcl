@@ -196,8 +196,8 @@ set eco_final_hold_margin 8
 # the registers, with 5 of them on it and 90 um of wire before it, took
 # 34.6 ps from its input to theirs, which gives the leaf's delay. In run
 # split-2 a copy of the branch buffer driving one such leaf brought its
-# registers 2 to 20 ps later than a copy's delay of 35 ps gave, most of it
-# from the other copies' pins; a shared copy drives up to seven leaves, so
+# registers from 10 ps earlier to 25 ps later than a copy's delay of 35 ps
+# gave, the later the more copies shared a net; a shared copy drives up to seven leaves, so
 # its delay is taken as 50 ps.
 set eco_port_lift_ps 30
 set eco_port_leaf_delay_ps 35

@@ -22,12 +22,13 @@ derates), against the route stage's (-16.7 ps, -123.0 ps; FF hold -6.9 ps):
 Port registers of ``clk`` on the round's database (a scratch script with
 the ECO's definitions, SS with derates, mean 403.5 ps):
 
-- the split registers lay +1.0 to +38.4 ps from the mean, 2 to 20 ps later
-  than expected, the more the more copies shared their branch's input net
+- the split registers lay +1.0 to +38.4 ps from the mean, from 10 ps
+  earlier to 25 ps later than expected, the later the more copies shared
+  their branch's input net
   (up to 8 on ``clknet_5_0_0_clk_regs`` and 7 on ``clknet_5_8_0_clk_regs``,
   2.3 fF each);
 - registers left on their leaves under the same nets moved later:
-  ``clkbuf_leaf_5_clk_regs`` from below +30 ps to +64.3 ps and
+  ``clkbuf_leaf_5_clk_regs`` from +30 ps or less (it was not split) to +64.3 ps and
   ``clkbuf_leaf_19_clk_regs`` to +42.6 ps;
 - the new worst setup path starts at
   ``u_survivor_queue.g_read[3].group_pointer[1]_reg``, clocked at 462.5 ps
