@@ -119,13 +119,15 @@ the fix to hold. The runs are recorded under runs/.
      - serious
      - Each snapshot entry sits beside its list entry, so the copy is local,
        and the snapshot sends its entries out one at a time.
-     - The insertion loop at K = 48 has +9.6 ps after placement (run
-       place-7) and -29.2 ps after routing (run release-4), and the list
-       placed alone at K = 96 has +79.9 ps (run topk-1). Open, because the
-       congestion maps show overflow and router violations beside the inner
-       corner where the list sits (runs route-2 and route-3). The whole
-       design was not placed at K = 96. At the chosen K = 48 a copy bus
-       would be 1,632 wires, under the 2,790 tracks of the case.
+     - After routing, the insertion loop at K = 48 closes at SS with
+       +32.9 ps into the entry registers, +22.7 ps into their clock gates
+       and +193.2 ps into the stage registers, and no exception touches it
+       (top-K loop report). The route stage left no global-route overflow
+       and 0 router violations, beside the inner corner as everywhere else
+       (passes, run release-7). The list placed alone at
+       K = 96 has +79.9 ps (run topk-1), and the whole design was not
+       placed at K = 96. At the chosen K = 48 a copy bus would be 1,632
+       wires, under the 2,790 tracks of the case.
    * - R11
      - SDFHx1 clock to output is 85 to 90 ps at SS and setup about 22 ps,
        so 888.9 - 27 - 1.05 x 90 - 22 = 745 ps before the logic derate and
@@ -133,22 +135,21 @@ the fix to hold. The runs are recorded under runs/.
        optimistic.
      - minor
      - The stage budget is 700 ps.
-     - Placed timing at SS, -12.4 ps (run place-7) and -2.3 ps (run
-       release-4), open. The list's staged key register takes 164.4 ps from
-       clock to QN at 287 ps of slew (run place-7), against the budget's
-       94.5 ps.
+     - Setup at SS is +1.6 ps after placement and +14.6 ps at sign-off on
+       the routed layout (passes, run release-7). On the loop's worst path
+       the list's staged key register takes 66.5 ps from clock to QN at
+       22.1 ps of slew, within the budget's 94.5 ps (run release-7).
    * - R12
      - M5 and M7 run north to south, so the 128-bit buses cannot cross the
        chunk block east to west on them.
      - minor
      - The buses cross on M6, which has about 1,970 tracks over the block
        against about 550 wires.
-     - The global-route congestion map of run route-2 (placements at
-       densities 0.62 and 0.50, 25% of each layer held back) shows
-       horizontal overflow over the chunk macros (x 60 um to 90 um), where
-       M6 gives 6 tracks a gcell. Open. No map was made with the route
-       stage's 10%, and the 2,494 horizontal overflow of run release-4 was
-       not located (run strip-1).
+     - The route stage of run release-7, with 25% of each layer held
+       back, left no global-route overflow on any layer, so none over the
+       chunk block, and used 17.5% of the M6 resources of the whole block.
+       Detailed routing ended with 0 router violations, and so did each ECO
+       round (passes, run release-7).
    * - R13
      - ``rst_n`` falls just before a ``clk`` edge. A synchronizer output
        that asserts at once reaches the synchronous resets and the port
@@ -194,9 +195,10 @@ the fix to hold. The runs are recorded under runs/.
        budget.
      - ``test=host`` and every run with AHB traffic, on the RTL and on the
        synthesized and final netlists. On the routed layout at SS
-       ``hreadyout`` has +578.4 ps against its output budget and every AHB
-       input endpoint +766.5 ps or more, with FF hold at +5.7 ps or more
-       (passes, run release-4, with the routing not converged)
+       ``hreadyout`` has +634.9 ps against its output budget, every AHB
+       data and control input +744.0 ps or more and ``hresetn`` +597.9 ps,
+       with FF hold at +8.3 ps or more on the inputs and +63.9 ps or more
+       on the outputs (passes, run release-7)
 
 The review also checked these and found them sound: the 48-bit sum holds
 131,072 terms of 1.0, fifteen 17-bit ancestors fit in a 256-bit row, the
