@@ -10,12 +10,16 @@ These notes give what you need to place a copy and connect it. What the
 ports and registers do is in the *Logit processor interface guide*, which
 is named below by section wherever you need it.
 
-Every position and figure here comes from run release-6 (commit d625eac),
-the release build, unless another run is named beside it. That layout is
-not signed off, and its open items are listed at the end. A release hands
-over, in ``build/logit_proc/``, the GDS (``final.gds``) and in ``views/``
-the views below, which ``make views`` writes and ``make check-views`` holds
-against the final layout.
+Every position and figure here comes from run release-7 (commit 329e511),
+the release build, unless another run is named beside it. Release-7 took
+its stages up to the route from the build of release-6, whose stage inputs
+are the same, so its floorplan, pins, scan chains, placement, clock tree
+and route are those of release-6. It differs from the post-route ECO on.
+Sign-off of release-7 gave SIGNOFF PASS, and the items that are still open
+for integration are listed at the end. A release hands over, in
+``build/logit_proc/``, the GDS (``final.gds``) and in ``views/`` the views
+below, which ``make views`` writes and ``make check-views`` holds against
+the final layout.
 
 ================================= ==================================================
 File                              Contents
@@ -36,7 +40,7 @@ Use ``logit_proc.v`` with the SPEF for timing and simulation, and
 connection other than its supply pins. Figures that name run views-1 come
 from the release-4 layout, and those that name run minview-1 or viewload-1
 from the release-5 layout, whose floorplan, pins and route up to the ECO
-are those of release-6.
+are those of release-7.
 
 Outline
 -------
@@ -65,7 +69,7 @@ Pins
 ----
 
 Every signal pin is a 0.24 um by 0.024 um shape on M4 or M5 that touches the
-edge. The tables give the centre of each pin as it stands in the release-6
+edge. The tables give the centre of each pin as it stands in the release-7
 abstract, whose pin shapes match its final DEF pin for pin. Along each
 group the pins follow the dictionary order of their port names, with bit 0
 first.
@@ -156,17 +160,18 @@ Every port in scan shift                    its own  4000       4000
 =========================================== ======== ========== ==========
 
 The delays count from the mean arrival of the clock at the block's
-registers, not from the clock pin. That mean arrival is 374 ps after the
-``clk`` pin at SS and 244 ps at FF, and 140 ps and 88 ps after the ``hclk``
-pin. Your flip-flops on the far side of each interface must be clocked at
-that same instant, so build your clock tree to the block's clock pins with
-the block's insertion delay, which the Liberty views carry as their minimum
-and maximum clock-tree paths (``clk`` 259 ps to 447 ps and ``hclk`` 89 ps to
-163 ps at SS). Then a signal that your flip-flop launches must reach the
-block's pin within 400 ps, and a block output leaves you 400 ps
-(``s_logit_tready``) or 445 ps (candidate outputs) from the pin to your
-flip-flop, setup included. How the block spends the rest of the cycle is
-derived in the *Logit processor plan*, section Timing budget.
+registers, not from the clock pin. That mean arrival is 374.9 ps after the
+``clk`` pin at SS and 244.6 ps at FF, and 140.3 ps and 88.5 ps after the
+``hclk`` pin. Your flip-flops on the far side of each interface must be
+clocked at that same instant, so build your clock tree to the block's clock
+pins with the block's insertion delay, which the Liberty views carry as
+their minimum and maximum clock-tree paths (at SS on the rising edge,
+``clk`` 259.6 ps to 423.1 ps and ``hclk`` 88.7 ps to 151.7 ps). Then a
+signal that your flip-flop launches must reach the block's pin within
+400 ps, and a block output leaves you 400 ps (``s_logit_tready``) or 445 ps
+(candidate outputs) from the pin to your flip-flop, setup included. How the
+block spends the rest of the cycle is derived in the *Logit processor
+plan*, section Timing budget.
 
 ``rst_n`` has no budget, since it is asserted asynchronously. The block
 bounds its delay from the pin to the reset synchronizers to one core
@@ -180,21 +185,32 @@ sign-off's own records of each end point.
 ================== ============ ============ ============ ============
 Interface          Input setup  Input hold   Output setup Output hold
 ================== ============ ============ ============ ============
-Logit stream       +37.0 ps     +9.3 ps      +97.7 ps     +123.1 ps
-Candidate stream   +72.9 ps     +30.7 ps     +242.7 ps    +35.7 ps
-AHB-Lite           +597.9 ps    +6.0 ps      +634.9 ps    +63.9 ps
-Scan ports         +117.8 ps    +10.8 ps     +76.7 ps     +72.3 ps
+Logit stream       +39.6 ps     +7.6 ps      +103.1 ps    +139.0 ps
+Candidate stream   +71.3 ps     +30.0 ps     +244.1 ps    +36.5 ps
+AHB-Lite           +597.9 ps    +8.3 ps      +634.9 ps    +63.9 ps
+Scan ports         +107.5 ps    +9.9 ps      +82.3 ps     +73.3 ps
 ================== ============ ============ ============ ============
 
 Every port meets its budget with a minimum external delay of 0. The closest
-figures are the hold of ``hwdata[27]`` (+6.0 ps) and of
-``s_logit_tdata[115]`` (+9.3 ps) at FF, and the setup of ``s_logit_tid[4]``
-(+37.0 ps) at SS. The port registers of ``clk`` lie within 38.6 ps of the
-mean arrival at SS and 44.0 ps at FF, against the allowed 44.4 ps, the
-latest being ``u_logit_ingress.beat_data[82]_reg`` at both corners. The ECO
-moves the clock branches above the late ingress registers on the west edge
-up the tree (run eco-1), so a later layout can spread them differently. Take
-the port figures of the release that you integrate.
+figures are the hold of ``s_logit_tid[3]`` (+7.6 ps) and of ``hwdata[23]``
+(+8.3 ps) at FF, and the setup of ``s_logit_tdata[83]`` (+39.6 ps) at SS.
+The port registers of ``clk`` lie within 32.6 ps of the mean arrival at SS
+(``u_logit_ingress.busy_reg``) and 32.3 ps at FF
+(``u_logit_ingress.beat_data[38]_reg``), against the allowed 44.4 ps. Those
+of ``hclk`` lie within 48.1 ps at SS and 35.4 ps at FF
+(``u_ahb_slave.wdata[27]_reg``), against 100 ps.
+
+The logit registers sit on the west edge, 60 um to 90 um from the taps of
+the clock tree, so the first ECO round gives late port registers clock
+leaves of their own. In release-7 it split 27 leaves whose 112 port
+registers lay +30.2 ps to +69.1 ps from the mean in the flow's timing. Of
+those registers, 107 take the logit stream and 5 are the first or last
+flip-flop of a scan chain. Each split leaf got a new leaf buffer at the
+centre of its port registers, fed from a copy of the branch buffer above
+it, and the late leaves of one branch share one copy (7 copies in all). The
+other registers of those leaves and branches keep their clocks. A later
+layout can split other leaves, so take the port figures of the release
+that you integrate.
 
 Clocks and resets
 -----------------
@@ -279,21 +295,21 @@ The seven straps of each net over the west leg (n = 0 to 6) run from
 y = 2.151 to 226.809, and the seven over the southeast leg (n = 7 to 13) from
 y = 2.151 to 115.64. Your grid feeds the block on these shapes only.
 
-Sign-off measured the static drop at the workload's power, 108.1 mW at the
+Sign-off measured the static drop at the workload's power, 108.6 mW at the
 typical corner (0.7 V), with ideal supplies on the 14 pin shapes of each
-net. That is 154 mA on each rail for each copy. The power rests on
+net. That is 155 mA on each rail for each copy. The power rests on
 typical-only SRAM models, so it and the drop are estimates.
 
 ======= ============ =========== =======================================
 Rail    Drop         Of 0.7 V    Left within 2% at the M9 pins
 ======= ============ =========== =======================================
-VDD     10.8 mV      1.55%       0.45% (3.2 mV)
-VSS     10.5 mV      1.51%       0.49% (3.5 mV)
+VDD     11.2 mV      1.60%       0.40% (2.8 mV)
+VSS     10.2 mV      1.46%       0.54% (3.8 mV)
 ======= ============ =========== =======================================
 
 The drop in your grid adds to the block's. If the 2% is to hold from your
 supply to the block's cells, your grid must keep its own drop at the M9
-pins within the last column, at 154 mA per copy. Note that the *Logit
+pins within the last column, at 155 mA per copy. Note that the *Logit
 processor plan*, section Power grid, counts the whole 2% as the block's
 share, which leaves your grid nothing. A larger share for your grid needs
 wider or denser straps in the block (``pdn_straps`` in
@@ -333,8 +349,8 @@ clocks are stopped. The memories lose their contents in a shift, so apply
 both resets and load the memories again afterwards.
 
 Sign-off's timing of scan shift meets setup with 690.9 ps to spare at SS
-and hold with 10.0 ps at SS and 1.4 ps at FF. The closest scan port is
-``scan_in[4]``, with 8.1 ps of hold at FF.
+and hold with 20.2 ps at SS and 6.5 ps at FF. The closest scan port is
+``scan_in[4]``, with 9.9 ps of hold at FF.
 
 Routing over the block
 ----------------------
@@ -349,7 +365,8 @@ can therefore route no signal and no strap of your own across the block,
 and your wires must go around it, but the pad layer above the M9 supply
 pins is yours. Over the notch every layer is free, and the verifier may use
 all of them. The floorplan check of ``make signoff`` found the notch empty
-of rows, cells and wires in the final layout.
+of rows, cells and wires in the database of the last ECO round, and the
+check of the abstract found no cell or wire of the final layout there.
 
 Timing models
 -------------
@@ -366,8 +383,9 @@ Each clock-to-output arc is a table indexed by the load on the output, so
 set the load that your level puts on each port. At no load the model gives
 the flat arrival of the routed block with nothing on the port, and the
 table adds the port driver's delay into your load. The pin capacitance of
-an input is the block's own, about 0.9 fF on an AHB-Lite input, with no
-external load in it (run viewload-1).
+an input is the block's own, with no external load in it (run viewload-1).
+In the SS model of release-7 it is 0.88 fF on ``hready`` and 0.87 fF on
+``s_logit_tvalid``.
 
 The model constraints also leave out ``set_load``. The tool sets the port
 loads aside while it works, but OpenSTA keeps the load that a net's reduced
@@ -381,12 +399,6 @@ reason, a ``set_load`` given after the design has been timed is not applied
 correctly in OpenSTA, so set the loads before the first timing command in
 any session that reads the SPEF.
 
-Note that release-6 was built before the model constraints lost their loads,
-so its two models still carry them. Its SS model gives ``hready`` a pin
-capacitance of 10.9 fF and ``s_logit_tvalid`` 5.9 fF, and each output's arc
-counts its load twice, as run viewload-1 found for models written this way.
-Write the models again from a later commit before you use them.
-
 Every output has two clock-to-output arcs from the clock of its registers.
 The first holds the longest path and the second the shortest. A timing tool
 uses the larger of two parallel arcs in max analysis and the smaller in min
@@ -396,7 +408,7 @@ flow adds the second arc in the same session. Its delay tables are the
 first arc's less the gap between the longest and the shortest arrival at
 the port, and its transition tables are the first arc's. Both paths end in
 the port's driver, and their slews at the port differ by 0.7 ps at most
-at SS and 0.4 ps at FF (run viewload-1).
+at SS and 0.4 ps at FF (run release-7).
 
 The second arc carries ``sdf_cond : "shortest_path"``, because OpenSTA
 merges timing groups that agree in pins, type, condition and mode and
@@ -437,10 +449,10 @@ the loads in place, the models written before run viewload-1 miss by up to
 Ports and figure                            SS (ps)   FF (ps)   SS against the
                                                                 derated flat (ps)
 =========================================== ========= ========= ================
-Logit stream inputs, setup and hold         0.0       0.0       -35.9
+Logit stream inputs, setup and hold         0.0       0.0       -34.7
 Candidate stream input, setup and hold      0.0       0.0       -28.8
-AHB-Lite inputs, setup and hold             0.0       0.0       -11.6
-Scan inputs, setup and hold                 0.0       0.0       -30.8
+AHB-Lite inputs, setup and hold             0.0       0.0       -16.9
+Scan inputs, setup and hold                 0.0       0.0       -29.9
 Resets, setup and hold                      0.0       0.0       -25.0
 Outputs, longest clock to output            -0.8      -0.7      -36.1
 Outputs, shortest clock to output           -0.7      -0.8      -33.6
@@ -449,13 +461,14 @@ Outputs, shortest clock to output           -0.7      -0.8      -33.6
 The first two columns give the model's worst difference from the flat
 figure without derates, and the last its worst difference from the flat
 figure with the 5% derates of sign-off, where a negative value makes the
-model optimistic (run viewload-1, on the release-5 layout). Every group
+model optimistic (``make check-views`` of run release-7). Every group
 passes. The inputs agree within 0.05 ps. The outputs' models are up to
 0.8 ps fast, because their tables hold the driver's delay into a lumped
 load and leave out the resistance of the wire to the pin. At 10 fF on
-``hreadyout`` the model gives 278.8 ps for the shortest clock-to-output at
-SS and 425.5 ps for the longest, against 279.2 ps and 426.0 ps flat, and
-at no load 256.3 ps and 403.3 ps, the same as the flat analysis. The
+``hreadyout`` the SS model gives 277.9 ps for the shortest clock-to-output
+and 424.7 ps for the longest, against 278.3 ps and 425.1 ps flat, and at
+no load 255.4 ps and 402.4 ps. At no load the model and the flat analysis
+agreed exactly on the release-5 layout (run viewload-1). The
 setup and hold arcs of ``rst_n`` and ``hresetn`` come from their
 ``set_max_delay`` bounds, so time the resets as asynchronous at your
 level.
@@ -480,8 +493,8 @@ matched against the loop, its ``-from`` against the start points and their
 clock, its ``-to`` against the end points and their clock and its
 ``-through`` against the fan-in, and one that matches on every side it
 names touches the loop. None of the 10 exceptions touches the loop, and
-the loop closes in one cycle with 28.1 ps to spare into the entries'
-registers, 6.1 ps into their clock gates and 193.7 ps into the stage
+the loop closes in one cycle with 32.9 ps to spare into the entries'
+registers, 22.7 ps into their clock gates and 193.2 ps into the stage
 registers.
 
 Checks of the views
@@ -509,31 +522,23 @@ Check                             What it holds
                                   the loop, and a check on every end pin.
 ================================= ===============================================================
 
-In release-6, ``make check-views`` passed all five checks. The timing
-models passed the earlier form of their check, which times them at no
-load, so that result does not hold for the models at your loads.
+In release-7, ``make check-views`` passed all five checks. The timing
+models were compared at the constraints' output loads, and all 671 figures
+of each corner lay within 5 ps of the flat analysis.
 
-Open items of release-6
+Open items of release-7
 -----------------------
 
-Sign-off of release-6 gave SIGNOFF FAIL with 25 checks passed. These items
-affect integration and are not yet fixed:
+Sign-off of release-7 gave SIGNOFF PASS with 28 checks passed, and the eight
+steps of ``make signoff`` passed, among them the workload on both netlists
+(7.8582 logits per cycle), the scan shift simulation, the four-state
+simulation and the checks of the views. The sign-off command was not run
+with ``--release``. These items still affect integration:
 
-- Setup at SS misses by 24.2 ps on 15 end points, 203.4 ps in all, from
-  ``u_context_lookup.stage_beat[1][20]_reg`` to
-  ``u_context_lookup.ancestor_enable[0]_reg``. The ECO moved the clock
-  branches above the late port registers on the west edge earlier, and the
-  registers that share those branches lost setup on the paths into them (run
-  eco-1). The failing end point is clocked by ``clkbuf_6_21__f_clk_regs``,
-  which the ECO lifted two levels. Every port meets its budget, and hold is
-  met at every corner (+1.4 ps at FF).
-- The checks clocks and electrical fail only because their rows in
-  ``signoff/pending`` no longer match a failure. Both classes now pass
-  their limits, with the port registers of ``clk`` within 38.6 ps of their
-  mean at SS.
-- The timing models of release-6 carry the constraints' port loads, as
-  described under Timing models. Write them again from a later commit.
 - The timing models carry no OCV derate, as described under Timing models.
+- Both clock-to-output arcs of the models have been read by OpenSTA only.
+- The delay of the ``scan_en`` tree has not been measured, so switch
+  ``scan_en`` only while both clocks are stopped.
 - The GDS carries the notch's placement blockage as one shape on layer
   31/0, from (149.04, 114.48) to (293.76, 226.8), which the kit's layer map
   does not name. Leave that layer out when you merge the GDS.
