@@ -532,8 +532,8 @@ Open items of release-7
 Sign-off of release-7 gave SIGNOFF PASS with 28 checks passed, and the eight
 steps of ``make signoff`` passed, among them the workload on both netlists
 (7.8582 logits per cycle), the scan shift simulation, the four-state
-simulation and the checks of the views. The sign-off command was not run
-with ``--release``. These items still affect integration:
+simulation and the checks of the views. The release run, with ``--release``,
+gave SIGNOFF PASS with 29 checks passed. These items still affect integration:
 
 - The timing models carry no OCV derate, as described under Timing models.
 - Both clock-to-output arcs of the models have been read by OpenSTA only.

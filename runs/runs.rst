@@ -53,6 +53,10 @@ ports-1        trial      clock tree       -17.6    -0.03    -29.3  -         - 
 release-5      d6a0d52    sign-off         -0.25    -0.00    -13.4  0         0     30,173        SIGNOFF OPEN, 25 passed, slack, clocks, electrical open
 eco-1          d625eac    ECO on release-5 -26.8    -0.22    -16.8  0         0     -             lift of port branches and a second ECO round, trials
 release-6      7497ea4    sign-off         -12.7    -0.04    +6.5   0         0     30,226        SIGNOFF FAIL, slack open, drc and lvs on a stale GDS; clocks, electrical, hold pass in the first invocation
+split-1        992a910    ECO on release-6 -32.0    -0.76    -27.4  0         0     -             new leaves fed from above the branch, neighbours 20 ps late, stopped
+split-2        479c448    ECO on release-6 -19.7    -0.35    -19.1  0         0     -             a branch copy a leaf, copies' pins delayed neighbours, stopped
+fpcount-1      8c2c811    floorplan check  -        -        -      -         -     -             scan flip-flops of every drive counted, an off-chain flop fails
+release-7      329e511    sign-off         +14.6    0        +6.5   0         0     30,225        SIGNOFF PASS, 28 passed, steps pass; --release PASS, 29
 views-1        dfc81a7    hand-off views   -278.6   -109.9   -37.6  -         -     30,485        release-4 views checked, models 137.4 ps late, loop -68.1 ps
 minview-1      2f08e52    hand-off views   -        -        -      -         -     -             shortest-path arcs in the models, timing views pass at SS and FF
 viewload-1     95dc1b2    hand-off views   -        -        -      -         -     -             models without the constraints' loads, timing views pass at SS and FF at those loads

@@ -8,43 +8,71 @@ FP32 probabilities, cut at top-p. It is built for ASAP7 as a flat macro at
 1.125 GHz with nine SRAM macros, in the shape of an L whose missing
 northeast quarter holds the verifier.
 
-![Routed layout of logit_proc before the ECO stage (run release-5)](runs/routed.png)
+![Routed layout of logit_proc after the ECO stage (run release-7)](runs/routed.png)
 
-**Status: not signed off.** The RTL passes its testbench against the
-reference model at K = 48, and K = 96 meets the throughput as well. The RTL
-is frozen at commit 506b740 (see below). In run release-6 the post-route
-ECO moved the clock branches of the west-edge port registers earlier and
-ran two more rounds on extracted parasitics. Sign-off's clocks,
-electrical and hold checks then passed, and setup at SS is the one design
-miss left, -12.7 ps on 5 endpoints (runs release-6 and eco-1). That run's
-second invocation failed drc and lvs on a stale GDS, a fault of the
-Makefile described in the run record. The release run has not been made.
+## Release 1.0
+
+Release 1.0 is the build of run release-7 at commit 329e511, made in a
+fresh clone with `make signoff THREADS=12 SIGNOFF_FLAGS=--record`. Its
+sign-off run gave `SIGNOFF PASS logit_proc: 28 passed`, and every other
+step of `make signoff` passed. The release run in the same clone, `signoff run
+signoff/logit_proc.toml --release --out build/signoff/release`, gave
+`SIGNOFF PASS logit_proc: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`, with every figure within its bounds of
+`runs/signoff.csv`. The tag `v1.0` marks the commit that records the
+release; the flow's inputs there equal commit 329e511's. The stages up to the
+route were taken from run release-6's build, since make found their input
+stamps equal, and release-5 and release-6 built them from empty folders
+with the same figures (runs/release-7.rst).
+
+The three exit criteria of the requirements:
+
+| Criterion | Evidence | Run |
+|---|---|---|
+| Sign-off passes against every target | `SIGNOFF PASS logit_proc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` | release-7 |
+| The top-K insertion loop closes in one cycle at SS, with no exception | the views' loop report on the final layout: +32.9 ps into the entry registers, +22.7 ps into their clock gates, +193.2 ps into the stage registers, 0 exceptions on the loop's paths | release-7 |
+| The workload on the netlist gives at least 7.8 logits per cycle | 7.8582 logits per cycle on the synthesized and the final netlist, from each of four starts (`make netlist-throughput`); on the RTL 7.8582 at K = 48 and 7.8093 at K = 96 | release-7, bench-2, gatesim-1 |
+
+The hand-off files are made by `make gds views` in `build/logit_proc/`:
+
+| File | Contents |
+|---|---|
+| `final.gds` | the filled layout, as sign-off checked it; the SRAM macros are black boxes |
+| `views/logit_proc.lef` | the abstract with the L outline, pins and obstructions |
+| `views/logit_proc.v`, `views/logit_proc_physical.v` | the final netlist, without and with the physical-only cells |
+| `views/logit_proc.spef` | the extracted parasitics of the final layout |
+| `views/logit_proc_ss.lib`, `views/logit_proc_ff.lib` | the timing models at SS and FF |
+| `views/logit_proc_func.sdc`, `views/logit_proc_shift.sdc` | the constraints of each mode, as sign-off read them |
+| `views/logit_proc_topk_loop_ss.rpt` | the report of the top-K insertion loop at SS |
+
+`doc/integration.rst` gives the integration notes for the parent.
 
 ## Targets and results
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Testbench against the model | pass | 12 of 12 runs pass | bench-3 | de0a8e5 |
-| Sustained logits per cycle, K = 48 (bench) | at least 7.8 | 7.8582 | bench-2, bench-3 | 50de7c5, de0a8e5 |
+| Testbench against the model | pass | 16 of 16 bench items pass in sign-off | release-7 | 329e511 |
+| Sustained logits per cycle, K = 48 (bench) | at least 7.8 | 7.8582 | release-7 | 329e511 |
 | Logits per cycle, K = 48 and K = 96 | at least 7.8 | 7.8582 and 7.8093 | bench-2, gatesim-1 | 50de7c5, 735d39a |
-| Sustained logits per cycle on the final netlist, K = 48 | at least 7.8 | 7.8582 from each of four starts, on the release-5 layout | release-5 | d6a0d52 |
-| Line and branch coverage | 90% | 99.76% and 99.61% on the frozen RTL | cases-1 | 3472b0b |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20, one survivor listed | bench-3, release-4 | de0a8e5, 2592db1 |
-| Standard cells | planned 100,000, at most 150,000 (first estimate about 50,000) | 96,831 without buffers and ties, 102,859 in all, at K = 48 | release-4 | 2592db1 |
+| Sustained logits per cycle on the final netlist, K = 48 | at least 7.8 | 7.8582 from each of four starts | release-7 | 329e511 |
+| Line and branch coverage | 90% | 99.76% and 99.61% | release-7 | 329e511 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20, one survivor listed | release-7 | 329e511 |
+| Standard cells | planned 100,000, at most 150,000 (first estimate about 50,000) | 96,831 without buffers and ties, 102,859 synthesized, 118,816 placed and routed, at K = 48 | release-7 | 329e511 |
 | K | 48 to 96, chosen by area | 48 | synth-1 | b4ba973 |
-| Utilization over the L | 53% at start | 53.1% at the floorplan, 57.9% after placement, 61.6% routed with fill excluded | release-5 | d6a0d52 |
-| Core clock at SS, 0.63 V, 100 C | 1.125 GHz | +1.6 ps after placement, -9.4 ps after the tree, -16.7 ps routed, -0.25 ps at sign-off after the ECO on one endpoint (open) | release-5 | d6a0d52 |
-| Hold | met at SS and FF | +17.5 ps at SS, -13.4 ps at FF on five scan links and -0.02 ps at TT at sign-off (open) | release-5 | d6a0d52 |
-| Die area | at most 67,754 um2 | 67,753.8 um2 | release-5 | d6a0d52 |
-| Routing | converged, no overflow | no global-route overflow, 0 router violations, 1.00 m of wire; sign-off's routing, drc and lvs pass | release-5 | d6a0d52 |
-| Fabric clock | 500 MHz | no failing endpoint after placement | place-7 | 506b740 |
-| SLVT share | at most 32% | 2.58% of the routed cells | release-5 | d6a0d52 |
-| Static IR drop | 2% per rail | 1.58% on VDD and 1.44% on VSS at 108.1 mW | release-5 | d6a0d52 |
-| Top-K insertion loop in one cycle at SS | met, no exception | +32.7 ps into the entry registers, +14.8 ps into their clock gates, +194.3 ps into the stage registers, no exception on the loop, by the loop report of the views work (commit dfc81a7) run on the release-5 layout | release-5 | d6a0d52 |
-| Scan shift through all 16 chains | pass | 16 of 16 chains pass on the routed database in `make signoff` | release-5 | d6a0d52 |
-| No unknown control output after reset (four-state) | pass | pass in `make signoff` | release-5 | d6a0d52 |
-| Hand-off views against the layout | `make check-views` passes | abstract, netlists, SPEF, constraints and loop report pass on the release-5 layout; the timing models, with an arc for the shortest clock to output, pass `make check-timing-views` at SS and FF within 0.8 ps on that layout at the constraints' output loads; `make check-views` not run whole | release-5, minview-1, viewload-1 | d6a0d52, 2f08e52, 95dc1b2 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN from a clean checkout: 25 passed, routing, drc, lvs and ir among them; slack, clocks and electrical open (open) | release-5 | d6a0d52 |
+| Utilization over the L | 53% at start | 53.1% at the floorplan, 61.7% routed with fill excluded | release-7 | 329e511 |
+| Core clock at SS, 0.63 V, 100 C | 1.125 GHz | +14.6 ps at sign-off (+1.6 ps after placement, -9.4 ps after the tree, -16.7 ps routed before the ECO) | release-7 | 329e511 |
+| Hold | met at SS and FF | +20.2 ps at SS, +13.2 ps at TT, +6.5 ps at FF | release-7 | 329e511 |
+| Port registers against the mean clock arrival | within 44.4 ps (clk) and 100 ps (hclk) | 32.6 ps at SS and 32.3 ps at FF on clk, 48.1 ps on hclk | release-7 | 329e511 |
+| Die area | at most 67,754 um2 | 67,753.8 um2 | release-7 | 329e511 |
+| Routing | converged, no overflow | no global-route overflow, 0 router violations, 1.00 m of wire; sign-off's routing, drc and lvs pass | release-7 | 329e511 |
+| Fabric clock | 500 MHz | met in sign-off's timing of `hclk` | release-7 | 329e511 |
+| SLVT share | at most 32% | 2.71% of the routed cells | release-7 | 329e511 |
+| Static IR drop | 2% per rail | 1.60% on VDD and 1.46% on VSS at 108.6 mW | release-7 | 329e511 |
+| Top-K insertion loop in one cycle at SS | met, no exception | +32.9 ps, +22.7 ps and +193.2 ps (see above) | release-7 | 329e511 |
+| Scan shift through all 16 chains | pass | 16 of 16 chains pass on the routed database | release-7 | 329e511 |
+| No unknown control output after reset (four-state) | pass | pass | release-7 | 329e511 |
+| Hand-off views against the layout | `make check-views` passes | `make check-views` passes its five checks: the abstract, the netlists and SPEF, the timing models at SS and FF (671 figures each within 5.0 ps of the flat analysis), the SDC of each mode and the loop report | release-7 | 329e511 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | release-7 | 329e511 |
 
 `runs/runs.rst` has the table of runs, and each run that decided something
 has its own record there.
@@ -122,39 +150,41 @@ At 53% utilization the floorplan gives this outline (run release-3):
 
 ## Open items
 
-- Setup at SS misses by 12.7 ps on 5 endpoints from
-  `u_context_lookup.stage_beat` to `u_context_lookup.ancestor_enable`
-  (run release-6). The lift of the ingress clock branches moved the
-  capture registers earlier and loaded the launch branch. The ECO's repair
-  reads the nets of resized cells with no wire while it works, so its own
-  view is optimistic. Lifting only the port registers, not their whole
-  branch, is the next step.
-- The Makefile gives `final.def` as a side output of `final.odb`, so a
-  rerun of the finish stage in an existing build does not stream the GDS
-  again (run release-6, second invocation). A build from an empty folder is
-  not affected.
-- Run release-6's port registers of `clk` pass with 0.4 ps to spare at FF.
+None of these fails sign-off. `signoff/pending` keeps the project's own
+rows for them.
+
+- One mutant survives (runs bench-3 and release-7). The clock-gate enable
+  of survivor queue bank 10, row 6 reads bank 11's row counter, which
+  equals bank 10's whenever bank 10 writes. Run bench-3 argues that no test
+  at the ports can catch it, but the prover did not decide it, so it stays
+  listed until a test catches it or the prover decides it.
+- Timing after the clock tree is -9.4 ps of setup at SS and -1.5 ps of
+  hold at FF (runs release-5 to release-7). The global-route repair and
+  the post-route ECO close it, but the tree stage alone does not.
+- The planned size is corrected from the first estimate of about 50,000
+  cells to the synthesized count at K = 48, the lowest K allowed (96,831
+  cells without buffers and ties, run release-7). Sign-off's size check
+  passes it against 1.5 times the 100,000 planned.
 - The survivor queue's row clock gates are still clocked ahead of the
   registers that drive their enables. Their enable paths meet timing after
   the repairs, but the tree does not close them by construction.
-- The views work (checks of the abstract, the netlists, the timing models,
-  the constraints and the loop report) came after run release-5's build,
-  and its checks were run on that layout in a copy of its build, not in a
-  whole `make signoff`. OpenROAD's timing models give each output only its
-  longest clock to output, so the flow adds an arc for the shortest (run
-  minview-1). The models carry no OCV derate, and `doc/integration.rst`
-  gives the margins to keep. Both arcs have been read by OpenSTA only.
-- The timing models up to run viewload-1 counted each output's load twice
-  and gave every input the constraints' load as pin capacitance. The model
-  constraints now carry no load, and the check of the models times both
-  sides at the constraints' loads (run viewload-1). The check does not
-  compare the models' pin capacitances with the layout.
+- The ECO's repair reads the nets of new and resized cells with no wire
+  while it works, so its own view is optimistic. The second and last
+  rounds therefore repair to 10 ps and 20 ps of setup margin (run
+  release-7).
+- OpenROAD's timing models give each output only its longest clock to
+  output, so the flow adds an arc for the shortest (run minview-1). The
+  models carry no OCV derate, and `doc/integration.rst` gives the margins
+  to keep. Both arcs have been read by OpenSTA only. The check of the
+  models times both sides at the constraints' loads (run viewload-1), and
+  does not compare the models' pin capacitances with the layout.
+- Sign-off's power figure gives the nine SRAM macros 72.5 mW of the
+  108.6 mW at TT (run release-7), against about 44 mW from the
+  specification's figures for each macro. Its per-instance report seems to
+  add about 3.2 mW a macro from the macros' timing models on top of the
+  configured figures. This was seen and not pursued.
 - The tree stage's second drop analysis never ran (run release-5) and is
   removed; the placement stage's analysis and sign-off's ir check remain.
 - The host merge's multicycle path is checked by `make host-merge-check`,
   a project bench of the context lookup alone, and not by the sign-off
   bench, which may not reach inside the design.
-- One mutant survives (runs bench-3 and release-4). Run bench-3 argues
-  that no test at the ports can catch it, but the prover did not decide
-  it, so it stays listed in `signoff/pending` until a test catches it or
-  the prover decides it.
