@@ -121,6 +121,18 @@ the first run had just written, and found each within its bounds (for
 example ``bench_logits_per_cycle`` 7.8582, recorded as 7.8582). It took
 72 minutes at 3 cores.
 
-What was not done: the stages up to the route were not rebuilt in this
-clone (see above), and no build of release-7's commit from an empty
-folder was made.
+Rebuild up to the route from an empty folder (run rebuild-7)
+--------------------------------------------------------------
+
+A second fresh clone at commit 329e511, with an empty build folder, ran
+``make route THREADS=12`` (69 minutes of tool time, 23.9 GB at the route stage's peak).
+Its route stage report equals the one that release-7 took over in every
+figure but the run times (no overflow, 0 router violations, -16.7 ps of
+setup at SS and -10.8 ps of hold at FF, 118,260 cells), and its route SPEF
+equals release-7's and release-6's apart from the DATE line (sha256 of the
+rest 603d00f6...). The stamps of synthesis to placement are equal too. The
+databases are not equal byte for byte (``7_place.odb`` and ``8_cts.odb``
+hash differently), so the stamps of the tree and route stages differ, and a
+whole build from an empty folder would run the ECO rounds again on a
+database of the same content. That whole build, through the ECO and
+sign-off, was not made.

@@ -57,6 +57,7 @@ split-1        992a910    ECO on release-6 -32.0    -0.76    -27.4  0         0 
 split-2        479c448    ECO on release-6 -19.7    -0.35    -19.1  0         0     -             a branch copy a leaf, copies' pins delayed neighbours, stopped
 fpcount-1      8c2c811    floorplan check  -        -        -      -         -     -             scan flip-flops of every drive counted, an off-chain flop fails
 release-7      329e511    sign-off         +14.6    0        +6.5   0         0     30,225        SIGNOFF PASS, 28 passed, steps pass; --release PASS, 29
+rebuild-7      329e511    route            -16.7    -0.12    -10.8  0         0     -             from an empty folder, route report and SPEF equal release-7's
 views-1        dfc81a7    hand-off views   -278.6   -109.9   -37.6  -         -     30,485        release-4 views checked, models 137.4 ps late, loop -68.1 ps
 minview-1      2f08e52    hand-off views   -        -        -      -         -     -             shortest-path arcs in the models, timing views pass at SS and FF
 viewload-1     95dc1b2    hand-off views   -        -        -      -         -     -             models without the constraints' loads, timing views pass at SS and FF at those loads

@@ -22,14 +22,15 @@ rebuilt, levels, faults`, with every figure within its bounds of
 `runs/signoff.csv`. The tag `v1.0` marks the commit that records the
 release; the flow's inputs there equal commit 329e511's. The stages up to the
 route were taken from run release-6's build, since make found their input
-stamps equal, and release-5 and release-6 built them from empty folders
-with the same figures (runs/release-7.rst).
+stamps equal. A rebuild of commit 329e511 up to the route from an empty
+folder gave the same route report and the same parasitics, but a whole
+`make signoff` from an empty folder has not been run (runs/release-7.rst).
 
 The three exit criteria of the requirements:
 
 | Criterion | Evidence | Run |
 |---|---|---|
-| Sign-off passes against every target | `SIGNOFF PASS logit_proc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` | release-7 |
+| Sign-off passes against every target | `SIGNOFF PASS logit_proc: 28 passed` in `make signoff`, and `SIGNOFF PASS logit_proc: 29 passed` with `--release` | release-7 |
 | The top-K insertion loop closes in one cycle at SS, with no exception | the views' loop report on the final layout: +32.9 ps into the entry registers, +22.7 ps into their clock gates, +193.2 ps into the stage registers, 0 exceptions on the loop's paths | release-7 |
 | The workload on the netlist gives at least 7.8 logits per cycle | 7.8582 logits per cycle on the synthesized and the final netlist, from each of four starts (`make netlist-throughput`); on the RTL 7.8582 at K = 48 and 7.8093 at K = 96 | release-7, bench-2, gatesim-1 |
 
