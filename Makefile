@@ -15,7 +15,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-check floorplan scan pdn global_place scan_stitch place cts route eco finish gds views \
 	check-vt early check-floorplan check-views check-lef check-netlist check-timing-views check-sdc check-topk-loop \
-	signoff signoff-run netlist-throughput bench ci clean FORCE
+	signoff signoff-run netlist-throughput bench ci clean FORCE eco1-src eco1-synth bench-eco1
 
 all: gds views
 
@@ -401,6 +401,46 @@ clean:
 	rm -rf $(BUILD) build/signoff_bench build/signoff/$(TOP).early build/signoff/full
 
 FORCE:
+
+# Release 1.1, a functional ECO on the routed 1.0 database
+# The released sources stay as they are, and make applies the patch to a
+# copy in the build folder.
+ECO1 := build/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_STAMPS := $(ECO1)/stamps
+ECO1_PATCH := eco/eco1/logit_proc.patch
+ECO1_COPIED := rtl model tb tests sim
+
+$(ECO1_STAMPS)/src.sha: FORCE
+	@mkdir -p $(ECO1_STAMPS)
+	@sha256sum $(ECO1_PATCH) $$(find $(ECO1_COPIED) -type f | sort) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "make: eco1 sources changed"; fi
+
+$(ECO1_SRC)/applied: $(ECO1_STAMPS)/src.sha
+	@echo "make: apply $(ECO1_PATCH)"
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r $(ECO1_COPIED) $(ECO1_SRC)/
+	patch -p1 --no-backup-if-mismatch -s -d $(ECO1_SRC) < $(ECO1_PATCH)
+	@touch $@
+
+eco1-src: $(ECO1_SRC)/applied
+
+# Synthesis of the patched design, with the released script and settings
+$(ECO1_STAMPS)/synth.sha: $(ECO1_SRC)/applied FORCE
+	$(call stamp,synth,eco/eco1/design.json $(ECO1_STAMPS)/src.sha flow/scripts/synth.tcl flow/platform.tcl,$(YOSYS_VERSION))
+
+$(ECO1)/1_synth.v: $(ECO1_STAMPS)/synth.sha
+	@mkdir -p $(ECO1)/logs $(ECO1)/reports
+	@echo "make: eco1 synth, eco/eco1/design.json to $(notdir $@)"
+	FLOW_IN=eco/eco1/design.json FLOW_OUT=$@ FLOW_REPORTS=$(ECO1)/reports FLOW_THREADS=$(THREADS) \
+		yosys -q -l $(ECO1)/logs/1_synth.log -c flow/scripts/synth.tcl
+
+eco1-synth: $(ECO1)/1_synth.v
+
+# Sign-off's bench, coverage and mutants on the patched RTL
+bench-eco1: $(ECO1_SRC)/applied
+	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_bench_eco1
 
 # Scan shift and four-state simulations
 .PHONY: scan-shift-sim four-state-sim host-merge-check

@@ -4,7 +4,10 @@ Logit processor interface guide
 ``logit_proc`` has two AXI4-Stream ports on ``clk``: logits come in from
 the LM-head engine and candidates go out to the verifier. A 32-bit
 AHB-Lite slave on ``hclk`` loads the factors, p, the tree descriptors and
-the memories. This guide gives what you see at those ports and registers.
+the memories. This guide gives what you see at those ports and registers,
+for release 1.1 and, where it differs, for release 1.0. The two releases
+differ only in the stream error flags of ``STATUS`` and in the revision that
+``ID`` reads.
 The arithmetic behind the candidates is in the *Logit processor
 specification*, whose sections are named where you need them.
 
@@ -71,7 +74,8 @@ lane i. A masked lane never becomes a candidate and adds nothing to the sum,
 whatever its data. ``s_logit_tid`` gives the node index (0 to 63), which
 selects the node's descriptor and ancestor row and comes back in every
 candidate of the node. Hold the same TID on every beat of a node. A node
-whose beats differ in TID gives results that this guide does not define.
+whose beats differ in TID gives results that this guide does not define,
+and release 1.1 reports it in ``STATUS`` bit 1 (``TID_ERROR``).
 
 ``s_logit_tlast`` marks the last beat of a node. The beat after a TLAST
 starts a new node at token 0, and so does the first beat accepted after a
@@ -80,7 +84,9 @@ row may have the same TID. A node has 1 to 16,384 beats. The stream has no
 byte enables, so if the vocabulary ends inside a beat, mask the lanes past
 its end. An unmasked lane past the vocabulary is processed as an ordinary
 token with its ID. If a node runs past 16,384 beats, its token IDs wrap
-modulo 131,072 and its results are not defined beyond that.
+modulo 131,072 and its results are not defined beyond that. Release 1.1
+reports beat 16,384 and every later beat of a node in ``STATUS`` bit 2
+(``LENGTH_ERROR``).
 
 ``s_logit_tready`` does not depend on ``s_logit_tvalid``, and
 ``s_logit_tvalid`` may be low between any two beats, inside a node or
@@ -166,10 +172,13 @@ read as 0 and ignore writes.
 =================== ==================== ====== =============== =========================================
 Address             Name                 Access Reset           Contents
 =================== ==================== ====== =============== =========================================
-0x0000              ``ID``               RO     0x4C50_4001     bits 31:16 0x4C50, bits 15:8 K, bits 7:0
-                                                at K = 64       0x01
-0x0004              ``STATUS``           RO     0x0000_0000     bit 0: a commit is waiting for the next
-                                                                node start
+0x0000              ``ID``               RO     0x4C50_4002     bits 31:16 0x4C50, bits 15:8 K, bits 7:0
+                                                at K = 64       the revision, 0x02 (0x01 in release 1.0)
+0x0004              ``STATUS``           RO,    0x0000_0000     bit 0 (RO): a commit is waiting for the
+                                         W1C                    next node start; bit 1 (W1C):
+                                         bits                   ``TID_ERROR``; bit 2 (W1C):
+                                         2:1                    ``LENGTH_ERROR``; bits 2:1 read 0 and
+                                                                ignore writes in release 1.0
 0x0008              ``COMMIT``           WO     reads 0         any write copies the shadow set to the
                                                                 committed set
 0x0010              ``FACTOR_PLAIN``     RW     0x0000_3FB9     bits 15:0, shadow (0x3FB9 is log2 e)
@@ -199,6 +208,14 @@ write to a shadow register never changes a node. ``STATUS`` bit 0 is set by
 a write to ``COMMIT`` and cleared when a node takes the committed set. A
 commit served in the same ``clk`` cycle as a node start does not apply to
 that node and leaves bit 0 set.
+
+``STATUS`` bits 1 and 2 are sticky error flags. A beat that is not the first
+of its node and carries a TID other than the first beat's sets bit 1, and
+beat 16,384 or a later beat of a node sets bit 2. Write 1 to a bit to clear
+it. A write of 0 leaves it alone, and a read never clears it. Each flag is
+set at the second ``clk`` edge after the edge that accepts the beat, and
+the specification's section Stream error flags gives the exact timing of
+reads and clearing writes against that edge.
 
 Where requests meet
 -------------------
@@ -235,6 +252,17 @@ Host and datapath access one       The datapath reads first, and the host access
 macro in the same cycle            for a free cycle, which adds wait states.
 Host read of a memory word during  Returns the word as it is when the core serves it.
 a node
+A clearing write to ``STATUS``     The flag stays 1: the error wins.
+served at a flag's setting edge
+A clearing write served one edge   The flag is 1 afterwards.
+before the setting edge
+A clearing write served one edge   The flag is 0 afterwards, and the error is lost
+after the setting edge             unless a read saw it.
+A read of ``STATUS`` served at a   Returns the flag as before the error. A read served
+flag's setting edge                at the next edge or later returns 1.
+An error and a core reset          The reset wins. An error of a beat accepted at the
+                                   first or second ``clk`` edge after ``rst_n`` falls
+                                   is lost.
 Two host accesses                  Never overlap. A macro row's read-modify-write is one
                                    access, and since only the host writes the macros, it
                                    never loses an update.
@@ -270,8 +298,10 @@ named clock after ``rst_n`` falls or rises.
 - ``s_logit_tready`` is 1 again by the eighth ``clk`` edge after the rise,
   since the queue is empty and every quarter of the ring is free.
 - The registers and the descriptor table return to their reset values, so
-  the committed set is the shadow set's reset values. The memories keep
-  their contents.
+  the committed set is the shadow set's reset values and both error flags
+  are 0. The memories keep their contents.
+- The first beat accepted after the reset starts a node, and the error flags
+  compare it with nothing.
 - An address phase at the third ``hclk`` edge after the fall or later, up to
   and including the third ``hclk`` edge after the rise, gets ERROR. One at
   the sixth ``hclk`` edge after the rise or later is served. At the first
@@ -299,7 +329,8 @@ AHB outputs are not defined in the first ``hclk`` cycle of the reset.
   have taken effect, with the same guarantee for a memory row as above. A
   transfer that ended OKAY before the reset has taken effect.
 - The datapath, the registers, the descriptor table and the memories are
-  not affected, and both streams go on.
+  not affected, and both streams go on. The error flags keep their values,
+  and beats accepted during the reset still set them.
 - The slave takes an address phase at the first ``hclk`` edge after the
   release. The core end of the crossing leaves reset up to 6 ``clk`` cycles
   later, and the slave holds the data phase of that first access with wait

@@ -13,6 +13,23 @@ and the sizes. The port and register tables are in the *Logit processor
 interface guide*, and the floorplan and clocking in the *Logit processor
 plan*.
 
+Revisions
+---------
+
+Two releases share this document. They differ only in the stream error
+flags, and the revision field of ``ID`` (bits 7:0) tells them apart.
+
+======== ======== ==========================================================
+Release  Revision Difference
+======== ======== ==========================================================
+1.0      0x01     ``STATUS`` bits 2:1 read 0 and ``STATUS`` ignores writes
+1.1      0x02     ``STATUS`` bits 2:1 hold the stream error flags, cleared by
+                  writing 1 (section Stream error flags)
+======== ======== ==========================================================
+
+The datapath, the candidates and the throughput of the two releases are the
+same for every stream, well formed or not.
+
 Parameters
 ----------
 
@@ -33,8 +50,10 @@ node index (0 to 63), and TLAST marks the last beat of the node. Every beat
 after a TLAST, and the first beat after a core reset, starts a new node at
 token 0. A node has at most 16,384 beats (131,072 tokens). Lanes past the
 end of the vocabulary must be masked by the engine, since the stream has no
-byte enables. Longer nodes are outside this specification; their token IDs
-wrap modulo 131,072.
+byte enables. Longer nodes are outside this specification, and their token
+IDs wrap modulo 131,072. Release 1.1 flags them, and also a node whose beats
+do not all carry the TID of its first beat, but their candidates stay
+undefined.
 
 For every beat the logic looks up the context bitmap and the ancestors of
 the node, scales each logit, writes the scaled beat to the chunk buffers and
@@ -228,6 +247,67 @@ macros that the datapath reads. A beat reads them when it passes the
 context lookup. A host write during a node may or may not be seen by the
 remaining beats of that node; write the memories between nodes when the
 result must not depend on it.
+
+Stream error flags
+------------------
+
+Release 1.1 has two sticky flags in ``STATUS``. Each is set by an accepted
+beat, that is a beat whose ``s_logit_tvalid`` and ``s_logit_tready`` are both
+1 at a rising edge of ``clk``, the accepting edge.
+
+================ ===== ==========================================================
+Flag             Bit   Set by an accepted beat that
+================ ===== ==========================================================
+``TID_ERROR``    1     is not the first beat of its node and whose
+                       ``s_logit_tid`` differs from that of the node's first beat
+``LENGTH_ERROR`` 2     is beat 16,384 or later of its node, counting from 0
+================ ===== ==========================================================
+
+The first beat of a node is the first beat accepted after a beat with TLAST,
+or after a core reset. It is compared with nothing. A node of exactly 16,384
+beats with TLAST on beat 16,383 sets no flag, and the beat after it starts a
+new node. A beat can set both flags. The flags only report an error, so the
+candidates of such a node are as undefined as in release 1.0, and a well
+formed stream never sets a flag.
+
+Each error is found from the port registers into a register beside the
+ingress, and that register sets the flag beside the register block.
+A flag is therefore set at the second ``clk`` edge after the accepting edge
+of its beat, and holds 1 from that edge, the setting edge, until it is
+cleared or reset. Later errors leave it at 1.
+
+The host reads and clears the flags through ``STATUS``. The core serves every
+register access at one ``clk`` edge, its serving edge. A read returns the
+register as it stands in the ``clk`` cycle that ends at the serving edge, so
+a flag whose setting edge is S reads 1 in a read served at edge S + 1 or
+later and 0 in one served at S or earlier, unless it was already set. A read
+never changes a flag. A write of 1 to bit 1 or bit 2 clears that flag at its
+serving edge, a write of 0 leaves it alone, and bit 0 ignores writes. When an
+error and a clearing write meet, the error wins:
+
+=================================== ===============================================
+Clearing write served at            Flag after the write
+=================================== ===============================================
+S - 1 or earlier                    1, set again by the error at S
+S, the setting edge                 1, since the error wins
+S + 1 or later                      0, and the error is lost unless it was read
+=================================== ===============================================
+
+A register access is served at the fourth ``clk`` edge after the request of
+the host crossing rises. The request rises at the third ``hclk`` edge after
+the edge that samples the access's address phase, once the acknowledge of
+the previous access has fallen, which takes about 4 ``hclk`` cycles after
+that access ends. Count only ``clk`` edges after that ``hclk`` edge, so that
+a ``clk`` edge at the same instant does not count. In hardware the
+synchronizer can add one ``clk`` edge more.
+
+A core reset clears both flags at the third ``clk`` edge after ``rst_n``
+falls and holds them at 0 until the reset ends. An error of a beat accepted
+at the first or second ``clk`` edge after the fall, whose setting edge falls
+in the reset, is lost. The first beat accepted after the reset starts a node
+and is compared with nothing. ``hresetn`` leaves the flags alone, and beats
+accepted during a fabric reset still set them. After scan, the core reset
+clears them as it clears every register.
 
 Resets
 ------

@@ -1,0 +1,68 @@
+# Logit processor release 1.1 sign-off set-up
+# The functional ECO on the routed 1.0 database, with the 1.0 limits
+include = "signoff/logit_proc.limits.toml"
+name = "logit_proc-eco1"
+design = "eco/eco1/design.json"
+
+[files]
+synth = "build/eco1/1_synth.v"
+odb = "build/eco1/final.odb"
+gds = "build/eco1/final.gds"
+
+# Macros with their behavioural models
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/eco1/src/sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["build/eco1/src/sim/fakeram7_64x256.sv"]
+
+[sim]
+models = ["build/eco1/src/sim/ICGx1_ASAP7_75t_L.sv"]
+
+# Inputs that the design does not read
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "an AHB-Lite slave with zero wait states treats SEQ like NONSEQ, so only htrans[1] marks a transfer"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+# Scan added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped after the floorplan and stitched after global placement, and the ECO stitches its new flip-flops into the chains"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and enters each clock through a reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_fabric_reset_core.*"]
+modes = ["func"]
+reason = "hresetn is released on hclk and enters the core clock through a reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_crossing.request_line_reg", "u_host_crossing.acknowledge_line_reg"]
+reason = "four-phase request and acknowledge of the host crossing"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_crossing.held_write_reg", "u_host_crossing.held_address[*]_reg", "u_host_crossing.held_wdata[*]_reg", "u_host_crossing.held_rdata[*]_reg"]
+reason = "the payload is held stable from before the request rises until the acknowledge falls"
