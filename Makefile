@@ -15,7 +15,9 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-check floorplan scan pdn global_place scan_stitch place cts route eco finish gds views \
 	check-vt early check-floorplan check-views check-lef check-netlist check-timing-views check-sdc check-topk-loop \
-	signoff signoff-run netlist-throughput bench ci clean FORCE eco1-src eco1-synth bench-eco1
+	signoff signoff-run netlist-throughput bench ci clean FORCE eco1-src eco1-synth bench-eco1 \
+	signoff-run-eco1 netlist-throughput-eco1 check-vt-eco1 check-floorplan-eco1 scan-shift-sim-eco1 four-state-sim-eco1 \
+	host-merge-check-eco1 check-views-eco1
 
 all: gds views
 
@@ -337,10 +339,13 @@ early: $(EARLY_DB)
 # floorplan check takes the routed database, since fill counts as area.
 SIGNOFF_STEPS := signoff-run netlist-throughput check-vt check-floorplan scan-shift-sim four-state-sim host-merge-check \
 	check-views
+ECO1_SIGNOFF_STEPS := $(addsuffix -eco1,$(SIGNOFF_STEPS))
 
-signoff: gds views
+# Both releases are built first, so that a failing step of one still lets
+# every step of the other run.
+signoff: gds views eco1-gds eco1-views
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(ECO1_SIGNOFF_STEPS); do \
 		echo "signoff: $$step"; \
 		database=$(BUILD)/final.odb; \
 		[ $$step = check-floorplan ] && database=$(BUILD)/12_eco.odb; \
@@ -376,8 +381,8 @@ bench:
 # Each step runs on its own, so that one failure still lets the independent
 # steps report. Once a flow step fails, the later flow steps are counted as
 # failed without running, because they would only rebuild the failed stage.
-CI_STEPS := bench host-merge-check synth synth-check floorplan scan pdn global_place early scan_stitch check-floorplan check-vt
-CI_INDEPENDENT := bench host-merge-check
+CI_STEPS := bench bench-eco1 host-merge-check synth synth-check floorplan scan pdn global_place early scan_stitch check-floorplan check-vt
+CI_INDEPENDENT := bench bench-eco1 host-merge-check
 
 ci:
 	@passed=0; failed=0; broken=""; \
@@ -398,7 +403,8 @@ ci:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf $(BUILD) build/signoff_bench build/signoff/$(TOP).early build/signoff/full
+	rm -rf $(BUILD) $(ECO1) build/signoff_bench build/signoff_bench_eco1 build/signoff/$(TOP).early build/signoff/full \
+		build/signoff/eco1
 
 FORCE:
 
@@ -437,6 +443,51 @@ $(ECO1)/1_synth.v: $(ECO1_STAMPS)/synth.sha
 		yosys -q -l $(ECO1)/logs/1_synth.log -c flow/scripts/synth.tcl
 
 eco1-synth: $(ECO1)/1_synth.v
+
+# Release 1.1 sign-off steps, on the ECO's database, netlists and views
+# The view checks take no prerequisites, so a sub-make with the ECO's build
+# folder runs them on its views without touching the 1.0 rules.
+signoff-run-eco1:
+	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/eco1
+
+netlist-throughput-eco1:
+	@mkdir -p $(ECO1)/logs
+	scripts/netlist_throughput.sh build/signoff/eco1 2>&1 | tee $(ECO1)/logs/netlist_throughput.log
+
+check-vt-eco1:
+	@mkdir -p $(ECO1)/logs
+	FLOW_IN=$(ECO1)/final.odb openroad -exit -no_init scripts/check_vt.tcl 2>&1 | tee $(ECO1)/logs/check_vt.log
+
+check-floorplan-eco1:
+	@mkdir -p $(ECO1)/logs $(ECO1)/reports
+	FLOW_IN=$(ECO1_UNFILLED_DB) FLOW_REPORTS=$(ECO1)/reports \
+		openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(ECO1)/logs/check_floorplan.log
+
+scan-shift-sim-eco1:
+	@mkdir -p $(ECO1)/logs
+	SCAN_SHIFT_WORK=$(ECO1)/scan_shift scripts/scan_shift_sim.sh $(ECO1)/final.odb $(ECO1)/reports/scan_chains.txt 2>&1 \
+		| tee $(ECO1)/logs/scan_shift_sim.log
+
+four-state-sim-eco1:
+	@mkdir -p $(ECO1)/logs
+	FOUR_STATE_WORK=$(ECO1)/four_state scripts/four_state_sim.sh $(ECO1)/1_synth.v 2>&1 | tee $(ECO1)/logs/four_state_sim.log
+
+host-merge-check-eco1: $(ECO1_SRC)/applied
+	@mkdir -p $(ECO1)/logs
+	HOST_MERGE_WORK=$(ECO1)/host_merge scripts/host_merge_check.sh $(ECO1_SRC)/rtl/context_lookup.sv 2>&1 \
+		| tee $(ECO1)/logs/host_merge_check.log
+
+check-views-eco1:
+	@passed=0; failed=0; \
+	for check in $(VIEW_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check BUILD=$(ECO1) SIGNOFF_CONFIG=signoff/$(TOP)_eco1.toml; then \
+			passed=$$((passed + 1)); \
+		else \
+			echo "check-views-eco1: $$check FAILED"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "check-views-eco1: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # Sign-off's bench, coverage and mutants on the patched RTL
 bench-eco1: $(ECO1_SRC)/applied

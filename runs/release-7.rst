@@ -1,10 +1,11 @@
 Run release-7: SIGNOFF PASS with split port leaves in the ECO
 =============================================================
 
-This run built ``logit_proc`` in a fresh clone at /work/rel7 with
+This run built ``logit_proc`` in a fresh clone of the repository at
+commit 329e511, whose build folder held the stages of run release-6, with
 ``make signoff THREADS=12 SIGNOFF_FLAGS=--record``, and then ran
 ``signoff run signoff/logit_proc.toml --release --out build/signoff/release``
-in the same clone. The clone's commit is 329e511. Its stage inputs up to
+in the same clone. The clone's stage inputs up to
 the route (RTL, constraints, scripts and settings of those stages) equal
 those of run release-6, so the first stages were taken from release-6's
 build: make compared each stage's stamp of input hashes, found them equal

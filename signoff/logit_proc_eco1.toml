@@ -66,3 +66,27 @@ reason = "four-phase request and acknowledge of the host crossing"
 scheme = "qualified"
 from = ["u_host_crossing.held_write_reg", "u_host_crossing.held_address[*]_reg", "u_host_crossing.held_wdata[*]_reg", "u_host_crossing.held_rdata[*]_reg"]
 reason = "the payload is held stable from before the request rises until the acknowledge falls"
+
+# ECO size, set from the patched netlist before the ECO ran
+# The changed registers (11 new flip-flops and u_config_regs.rdata[2:0])
+# have 560 cells in their fan-in cones in build/eco1/1_synth.v, cut at
+# flip-flops and ports, with 275 nets entering the cones. The old cones of
+# rdata[2:0] hold 471 cells in the 1.0 netlist. The bounds allow a quarter
+# more for repair buffers and for the cells that the 1.0 flow added to those
+# cones, and count each added cell's output net and each entering net as
+# rerouted, with the scan and clock links on top.
+[[goal]]
+figure = "cells_added"
+max = 720
+
+[[goal]]
+figure = "cells_removed"
+max = 600
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
+
+[[goal]]
+figure = "cells_moved"
+max = 0

@@ -19,8 +19,8 @@ step of `make signoff` passed. The release run in the same clone, `signoff run
 signoff/logit_proc.toml --release --out build/signoff/release`, gave
 `SIGNOFF PASS logit_proc: 29 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults`, with every figure within its bounds of
-`runs/signoff.csv`. The tag `v1.0` marks the commit that records the
-release; the flow's inputs there equal commit 329e511's. The stages up to the
+`runs/signoff.csv`. Commit 738bc30 records the release, and the flow's
+inputs there equal commit 329e511's. The stages up to the
 route were taken from run release-6's build, since make found their input
 stamps equal. A rebuild of commit 329e511 up to the route from an empty
 folder gave the same route report and the same parasitics, but a whole
