@@ -452,7 +452,7 @@ signoff-run-eco1:
 
 netlist-throughput-eco1:
 	@mkdir -p $(ECO1)/logs
-	scripts/netlist_throughput.sh build/signoff/eco1 2>&1 | tee $(ECO1)/logs/netlist_throughput.log
+	scripts/netlist_throughput.sh build/signoff/eco1 'test=workload,cases=cases' 2>&1 | tee $(ECO1)/logs/netlist_throughput.log
 
 check-vt-eco1:
 	@mkdir -p $(ECO1)/logs

@@ -5,6 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 signoff_out=${1:-build/signoff/full}
+workload_run=${2:-test=workload}
 limit=7.8
 status=0
 
@@ -13,7 +14,7 @@ starts="seed1 seed2 seed3 ones"
 
 check_log() {
     local netlist=$1 start=$2
-    local log=$signoff_out/gatesim/$netlist/run.test=workload.$start.log
+    local log=$signoff_out/gatesim/$netlist/run.$workload_run.$start.log
     local figure shape masked verdict
 
     if [ ! -s "$log" ]; then

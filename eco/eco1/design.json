@@ -62,18 +62,18 @@
       "build/eco1/src/tests/cases"
     ],
     "plusargs": [
-      "+test=workload",
-      "+test=cases",
-      "+test=backpressure",
-      "+test=host",
-      "+test=commit",
-      "+test=random +seed=1",
-      "+test=random +seed=2 +verilator+rand+reset+2",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=both_resets +seed=3 +verilator+rand+reset+2",
-      "+test=crossing",
-      "+test=cases +seed=5 +verilator+rand+reset+2"
+      "+test=workload +cases=build/eco1/src/tests/cases",
+      "+test=cases +cases=build/eco1/src/tests/cases",
+      "+test=backpressure +cases=build/eco1/src/tests/cases",
+      "+test=host +cases=build/eco1/src/tests/cases",
+      "+test=commit +cases=build/eco1/src/tests/cases",
+      "+test=random +seed=1 +cases=build/eco1/src/tests/cases",
+      "+test=random +seed=2 +verilator+rand+reset+2 +cases=build/eco1/src/tests/cases",
+      "+test=core_reset +cases=build/eco1/src/tests/cases",
+      "+test=fabric_reset +cases=build/eco1/src/tests/cases",
+      "+test=both_resets +seed=3 +verilator+rand+reset+2 +cases=build/eco1/src/tests/cases",
+      "+test=crossing +cases=build/eco1/src/tests/cases",
+      "+test=flags +verilator+rand+reset+2 +cases=build/eco1/src/tests/cases"
     ],
     "timescale": "1ns/1ps",
     "seconds": 40
