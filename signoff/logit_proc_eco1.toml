@@ -90,3 +90,59 @@ max = 1000
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Mutants fall on the modules that the patch changes
+# Every other module is as released, and the logit_proc configuration's
+# mutants draw from it in each CI run. Without these entries the draw of
+# run mutants-2 put no mutant in the new logic.
+[[mutants.keep]]
+module = "reset_sync"
+reason = "unchanged from release 1.0, whose configuration mutates it"
+
+[[mutants.keep]]
+module = "clock_gate"
+reason = "unchanged from release 1.0, whose configuration mutates it"
+
+[[mutants.keep]]
+module = "ahb_slave"
+reason = "unchanged from release 1.0, whose configuration mutates it"
+
+[[mutants.keep]]
+module = "host_crossing"
+reason = "unchanged from release 1.0, whose configuration mutates it"
+
+[[mutants.keep]]
+module = "context_lookup"
+reason = "unchanged from release 1.0, whose configuration mutates it"
+
+[[mutants.keep]]
+module = "scale_lane"
+reason = "unchanged from release 1.0, whose configuration mutates it"
+
+[[mutants.keep]]
+module = "chunk_store"
+reason = "unchanged from release 1.0, whose configuration mutates it"
+
+[[mutants.keep]]
+module = "exp2_lane"
+reason = "unchanged from release 1.0, whose configuration mutates it"
+
+[[mutants.keep]]
+module = "sum_accumulator"
+reason = "unchanged from release 1.0, whose configuration mutates it"
+
+[[mutants.keep]]
+module = "survivor_filter"
+reason = "unchanged from release 1.0, whose configuration mutates it"
+
+[[mutants.keep]]
+module = "survivor_queue"
+reason = "unchanged from release 1.0, whose configuration mutates it"
+
+[[mutants.keep]]
+module = "topk_list"
+reason = "unchanged from release 1.0, whose configuration mutates it"
+
+[[mutants.keep]]
+module = "candidate_emit"
+reason = "unchanged from release 1.0, whose configuration mutates it"
