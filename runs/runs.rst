@@ -61,6 +61,9 @@ rebuild-7      329e511    route            -16.7    -0.12    -10.8  0         0 
 views-1        dfc81a7    hand-off views   -278.6   -109.9   -37.6  -         -     30,485        release-4 views checked, models 137.4 ps late, loop -68.1 ps
 minview-1      2f08e52    hand-off views   -        -        -      -         -     -             shortest-path arcs in the models, timing views pass at SS and FF
 viewload-1     95dc1b2    hand-off views   -        -        -      -         -     -             models without the constraints' loads, timing views pass at SS and FF at those loads
+rebuild-8      738bc30    hand-off views   +14.6    0        +6.5   0         0     30,225        release 1.0 from an empty folder in 157 min, figures equal release-7
+bench-4        87a18eb    RTL mutants      -        -        -      -         -     -             release 1.1 bench 16/16, 7.8582, mutants 29/30 and 20/20, none in new logic
+mutants-2      76dfbb6    RTL mutants      -        -        -      -         -     -             draw on the changed modules, 27/30 and 19/20, 8 of 8 in new logic caught
 ============== ========== ================ ======== ======== ====== ========= ===== ============= =======================
 Synthesis figures are from OpenSTA with ideal clocks and no wire load, and
 those of place-3 from placement parasitics before any repair. From run cts-1
