@@ -447,7 +447,11 @@ eco1-synth: $(ECO1)/1_synth.v
 # Release 1.1 sign-off steps, on the ECO's database, netlists and views
 # The view checks take no prerequisites, so a sub-make with the ECO's build
 # folder runs them on its views without touching the 1.0 rules.
+# The frozen table's exceptions are generated from the ECO's report and
+# committed, so a run first checks that this build removed the same cells.
 signoff-run-eco1:
+	$(PYTHON_EXE) scripts/eco_frozen_except.py $(ECO1)/reports/eco_functional.txt $(ECO1)/frozen.toml
+	cmp $(ECO1)/frozen.toml signoff/$(TOP)_eco1.frozen.toml
 	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/eco1
 
 netlist-throughput-eco1:
@@ -510,3 +514,7 @@ four-state-sim: $(BUILD)/1_synth.v
 host-merge-check:
 	@mkdir -p $(LOGS)
 	HOST_MERGE_WORK=$(BUILD)/host_merge scripts/host_merge_check.sh 2>&1 | tee $(LOGS)/host_merge_check.log
+
+# The ECO's rules, after the released stages' inputs are defined
+ECO1_UNFILLED_DB := $(ECO1)/eco.odb
+include flow/eco1.mk

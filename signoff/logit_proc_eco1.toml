@@ -1,6 +1,6 @@
 # Logit processor release 1.1 sign-off set-up
 # The functional ECO on the routed 1.0 database, with the 1.0 limits
-include = "signoff/logit_proc.limits.toml"
+include = ["signoff/logit_proc.limits.toml", "signoff/logit_proc_eco1.frozen.toml"]
 name = "logit_proc-eco1"
 design = "eco/eco1/design.json"
 
