@@ -462,8 +462,12 @@ check-vt-eco1:
 	@mkdir -p $(ECO1)/logs
 	FLOW_IN=$(ECO1)/final.odb openroad -exit -no_init scripts/check_vt.tcl 2>&1 | tee $(ECO1)/logs/check_vt.log
 
+# The check counts fill as area, and the ECO starts from a filled layout,
+# so it reads a copy of the final layout with the fill taken out.
 check-floorplan-eco1:
 	@mkdir -p $(ECO1)/logs $(ECO1)/reports
+	printf 'read_db %s\nremove_fillers\nwrite_db %s\n' $(ECO1)/final.odb $(ECO1_UNFILLED_DB) > $(ECO1)/unfill.tcl
+	openroad -exit -no_init -threads 1 $(ECO1)/unfill.tcl > $(ECO1)/logs/unfill.log 2>&1
 	FLOW_IN=$(ECO1_UNFILLED_DB) FLOW_REPORTS=$(ECO1)/reports \
 		openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(ECO1)/logs/check_floorplan.log
 
@@ -516,5 +520,5 @@ host-merge-check:
 	HOST_MERGE_WORK=$(BUILD)/host_merge scripts/host_merge_check.sh 2>&1 | tee $(LOGS)/host_merge_check.log
 
 # The ECO's rules, after the released stages' inputs are defined
-ECO1_UNFILLED_DB := $(ECO1)/eco.odb
+ECO1_UNFILLED_DB := $(ECO1)/unfilled.odb
 include flow/eco1.mk

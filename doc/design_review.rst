@@ -3,7 +3,9 @@ Logit processor design review
 
 The plan was reviewed against the requirements alone, by working concrete
 cases through it and recomputing its budgets. R1 to R12 came from that
-review and R13 to R16 from a second review of the specification. Each row
+review and R13 to R16 from a second review of the specification. E1 to E4
+came from a review of the release 1.1 change, the stream error flags made as
+an ECO on the routed 1.0 database. Each row
 gives the failing case, its severity, the fix that is now in the design and
 the run that covers it. A cover marked open was run but does not yet show
 the fix to hold. The runs are recorded under runs/.
@@ -199,6 +201,58 @@ the fix to hold. The runs are recorded under runs/.
        data and control input +744.0 ps or more and ``hresetn`` +597.9 ps,
        with FF hold at +8.3 ps or more on the inputs and +63.9 ps or more
        on the outputs (passes, run release-7)
+   * - E1
+     - A beat with TID 6 in a node of TID 5 is accepted at edge E, and the
+       flag is set at E. The compare then sits between ``s_logit_tid`` and a
+       flip-flop 200 to 250 um away beside the register block, against the
+       rule that every stream port meets a flip-flop, with about 440 ps left
+       after the input budget.
+     - serious
+     - Each error is found from the port registers into a register beside
+       the ingress, and only those two bits cross to the sticky flags. A
+       flag is set at the second ``clk`` edge after the accepting edge.
+     - ``test=flags`` times each flag at that edge through reads served at
+       S and S + 1 and clearing writes at S - 1, S and S + 1 (passes, run
+       bench-4). The ECO's layout has +9.7 ps of setup at SS in the flow's
+       extraction (run eco11-1)
+   * - E2
+     - The 1.0 layout meets with +14.6 ps of setup and +6.5 ps of FF hold,
+       and the flow's last ECO round repairs to 20 ps and 8 ps. On this
+       database it added 186 cells and rerouted 585 nets, and legalization
+       moves resized 1.0 cells, which the frozen placement check rejects and
+       which cannot be listed before the run.
+     - serious
+     - Every 1.0 instance is locked and kept out of the ECO's repair, which
+       sizes only new cells and inserts only new buffers. The goal on cells
+       moved is 0.
+     - ``frozen`` of ``logit_proc-eco1`` passes with 0 cells moved, 0 1.0
+       cells resized and pins, pin order and outline unchanged (run
+       signoff11-1). Open: its goal on nets rerouted fails, 80,102 against
+       1,000, since the router moved neighbouring wires
+   * - E3
+     - The core chains hold 1,280 or 1,281 flip-flops and the new
+       flip-flops sit together. The nearest chain takes most of them and
+       the chains fall out of balance, or chain 15 on ``hclk``, nearest to
+       the register block, takes a ``clk`` flip-flop whose link shift mode
+       never checks for hold.
+     - serious
+     - Each new ``clk`` flip-flop goes on the nearest of the shortest core
+       chains, one a chain until they are even, never on chain 15, and the
+       chain report is written again.
+     - The ECO's chains hold 1,281 or 1,282 flip-flops on ``clk`` and 188
+       on ``hclk``. The floorplan and scan check and the scan shift
+       simulation through all 16 chains pass on the ECO's layout (run
+       signoff11-1)
+   * - E4
+     - The descriptor table's 256 flip-flops sit behind a clock gate next to
+       the register block. A flag on that leaf is clocked only on descriptor
+       writes, so a TID error during a node never sets it.
+     - medium
+     - New flip-flops join only leaves with no clock gate between them and
+       the ``clk`` root.
+     - ``equiv`` of the ECO's netlist against the patched RTL's synthesis
+       passes, and so does the bench on the ECO's netlist from four starts
+       (run signoff11-1)
 
 The review also checked these and found them sound: the 48-bit sum holds
 131,072 terms of 1.0, fifteen 17-bit ancestors fit in a 256-bit row, the

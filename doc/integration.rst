@@ -42,6 +42,34 @@ from the release-4 layout, and those that name run minview-1 or viewload-1
 from the release-5 layout, whose floorplan, pins and route up to the ECO
 are those of release-7.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the stream error flags, made as a
+functional ECO on the 1.0 layout (run eco11-1). For the parent it changes
+the following, and nothing else.
+
+- ``ID`` reads revision 0x02, and ``STATUS`` bits 1 and 2 are sticky flags
+  cleared by writing 1 (the *Logit processor interface guide*, Register
+  map). Firmware written for 1.0 reads them as 0 there and writes nothing
+  to ``STATUS``, so it runs unchanged.
+- The pins, their order, the outline and the place of every 1.0 cell are
+  unchanged, as sign-off's frozen check found, so a floorplan made for 1.0
+  stands.
+- The netlist, the parasitics and the timing models are new. Take the 1.1
+  views from ``build/eco1/views/`` together, never mixed with 1.0's. At SS
+  the flow's extraction gives +9.7 ps of setup, against +14.6 ps in 1.0, and
+  hold is unchanged at +20.2 ps at SS and +6.5 ps at FF.
+- Eleven new flip-flops joined the core chains, one on each of the ten
+  chains of 1,280 and one on chain 7, so chains 0 to 14 hold 1,281
+  flip-flops and chain 7 holds 1,282. Chain 15 is unchanged. The chain
+  report is ``build/eco1/reports/scan_chains.txt``, and a load takes 1,282
+  shifts. The chains of 1,281 now come out inverted and chain 7 as shifted
+  in.
+
+The figures in the rest of these notes are release 1.0's unless a 1.1 run
+is named.
+
 Outline
 -------
 
