@@ -64,6 +64,8 @@ viewload-1     95dc1b2    hand-off views   -        -        -      -         - 
 rebuild-8      738bc30    hand-off views   +14.6    0        +6.5   0         0     30,225        release 1.0 from an empty folder in 157 min, figures equal release-7
 bench-4        87a18eb    RTL mutants      -        -        -      -         -     -             release 1.1 bench 16/16, 7.8582, mutants 29/30 and 20/20, none in new logic
 mutants-2      76dfbb6    RTL mutants      -        -        -      -         -     -             draw on the changed modules, 27/30 and 19/20, 8 of 8 in new logic caught
+eco11-1        ecf5b8e    functional ECO   +9.7     0        +6.5   0         0     30,246        413 cells added, 199 removed, 0 moved, chains 1,281/1,282
+signoff11-1    ecf5b8e    sign-off         +9.7     0        +6.5   0         37k   30,246        23 pass; lvs, rtl, drc, electrical fail; stopped before routing, goals
 ============== ========== ================ ======== ======== ====== ========= ===== ============= =======================
 Synthesis figures are from OpenSTA with ideal clocks and no wire load, and
 those of place-3 from placement parasitics before any repair. From run cts-1

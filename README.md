@@ -6,9 +6,74 @@ eight BF16 per cycle, scales them, keeps the K largest in a sorted list, sums
 their exp2 weights and sends the verifier a list of candidate tokens with
 FP32 probabilities, cut at top-p. It is built for ASAP7 as a flat macro at
 1.125 GHz with nine SRAM macros, in the shape of an L whose missing
-northeast quarter holds the verifier.
+northeast quarter holds the verifier. Release 1.1 adds two sticky error
+flags for malformed logit streams to `STATUS`, made as a functional ECO on
+the routed 1.0 layout.
 
 ![Routed layout of logit_proc after the ECO stage (run release-7)](runs/routed.png)
+
+## Releases
+
+| Release | What it is | Commit | Runs | Sign-off |
+|---|---|---|---|---|
+| 1.0 | the design as specified, built by the whole flow | flow inputs of 329e511, recorded at 738bc30 | release-7, rebuild-8 | `SIGNOFF PASS logit_proc: 28 passed`, and 29 with `--release` (release-7) |
+| 1.1 | 1.0 with `STATUS` bits 1 (`TID_ERROR`) and 2 (`LENGTH_ERROR`) and ID revision 0x02, as a functional ECO on the 1.0 database | flow at ecf5b8e, Makefile and records at ae02434 | eco11-1, signoff11-1, bench-4, mutants-2 | not signed off: 23 checks pass, and lvs, rtl, drc and electrical fail; routing, goals and record had not ended when the run was stopped (signoff11-1) |
+
+Both releases build from the same checkout. `make` builds 1.0 exactly as
+released, from the locked `rtl/` and the 1.0 scripts, and `make eco1` then
+applies `eco/eco1/logit_proc.patch` to a copy of the sources, synthesizes
+it and runs `flow/scripts/eco_functional.tcl` on the 1.0 database.
+`make signoff` builds both and runs `signoff/logit_proc.toml` and
+`signoff/logit_proc_eco1.toml` with every project step on each release.
+
+## Release 1.1
+
+Release 1.1 is not signed off. The ECO was built and run on the routed
+1.0 database of run rebuild-8 (run eco11-1), and its sign-off run
+(signoff11-1) passes the bench on the patched RTL and on both netlists,
+coverage, mutants, equivalence against the patched synthesis and the frozen
+check of pins, outline and placement, and every project step passes. It
+fails in five places, each listed in `signoff/pending` with what comes
+next:
+
+- the goal on nets rerouted, 80,102 against 1,000, because the detailed
+  router moved the wires of neighbouring nets;
+- lvs and drc on the ECO's GDS: 29 shapes on M2 are missing after KLayout
+  joined paths with end segments a few nanometres long, and the deck finds
+  V1.M2.EN.2, M2.S.6, M3.S.6, M4.S.2 and V1.S.3 markers around the register
+  block;
+- rtl: 84 registers of the exp2 lanes are unmatched against the patched RTL,
+  although they keep their names and equiv passes;
+- electrical: 47 pins over the slew limit at SS, worst 756.2 ps at the new
+  flip-flops' scan-enable pins, which joined nets of the 1.0 scan-enable
+  tree that the repair may not touch.
+
+No single `make signoff` has yet built both releases from an empty folder.
+The figures below are the ECO's.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | not signed off: 23 checks pass, lvs, rtl, drc and electrical fail, routing, goals and record unfinished | signoff11-1 |
+| Project steps on the 1.1 database | pass | SLVT 2.70%, floorplan and scan, scan shift through all 16 chains, four-state, host merge, the five view checks and the netlist throughput all pass | signoff11-1 |
+| Bench against the model, patched RTL | pass | 16 of 16 bench items, 12 runs, with `test=flags` timing each flag at the second `clk` edge after acceptance | bench-4 |
+| Line and branch coverage | 90% | 99.76% and 99.61% | bench-4 |
+| Mutants caught, with mutants in the new logic | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20 from the changed modules, 8 of 8 in the flag logic | mutants-2 |
+| Logits per cycle on the patched RTL and the ECO's netlist | at least 7.8 | 7.8582 on the patched RTL, and on the ECO's synthesized and final netlists from each of four starts | bench-4, signoff11-1 |
+| Cells added, removed, moved | at most 720, 600 and 0 | 413, 199 and 0, with 0 1.0 cells resized | eco11-1 |
+| Nets rerouted | at most 1,000 | 80,102 | signoff11-1 |
+| Pins, pin order, outline, placement of 1.0 cells | unchanged | unchanged (`frozen`) | signoff11-1 |
+| Core clock at SS | 1.125 GHz | +9.7 ps in the flow's extraction (+14.6 ps in 1.0); sign-off's slack passes in every mode and corner (39 items) | eco11-1, signoff11-1 |
+| Hold at SS, TT and FF | met | +20.2, +13.2 and +6.5 ps (flow's extraction) | eco11-1 |
+| Core chains | within one flip-flop, none on chain 15 | 1,281 or 1,282 on `clk`, 188 on `hclk` | eco11-1 |
+| Equivalence to the patched RTL's synthesis | pass | `equiv` passes; `rtl` against the patched RTL fails on 84 unmatched registers of the exp2 lanes | signoff11-1 |
+| Static IR drop | 2% per rail | sign-off's ir passes (2 of 2 items); its figures were not read before the run was stopped | signoff11-1 |
+
+The ECO's hand-off files are in `build/eco1/`, made by `make eco1-gds
+eco1-views`: `final.gds`, and in `views/` the same views as release 1.0
+(abstract, netlists, SPEF, Liberty at SS and FF, SDC of each mode and the
+top-K loop report). The pins and outline are those of 1.0. `runs/eco_region.png`
+shows the new cells (green) around the register block, and
+`doc/integration.rst` says what changed for the parent.
 
 ## Release 1.0
 
@@ -22,9 +87,10 @@ rebuilt, levels, faults`, with every figure within its bounds of
 `runs/signoff.csv`. Commit 738bc30 records the release, and the flow's
 inputs there equal commit 329e511's. The stages up to the
 route were taken from run release-6's build, since make found their input
-stamps equal. A rebuild of commit 329e511 up to the route from an empty
-folder gave the same route report and the same parasitics, but a whole
-`make signoff` from an empty folder has not been run (runs/release-7.rst).
+stamps equal. Run rebuild-8 then built commit 738bc30 from an empty folder
+up to the GDS and views, with every stage's figures equal to release-7's,
+but sign-off was not run on that build, and no single `make signoff` has
+yet built both releases from an empty folder.
 
 The three exit criteria of the requirements:
 
@@ -95,6 +161,9 @@ command, which is the project's sign-off.
 | `make signoff` | the GDS and views, the whole `signoff run`, the workload throughput on both netlists, the SLVT and floorplan checks, the scan shift simulation, the four-state simulation and the checks of the views |
 | `make netlist-throughput` | the workload's logits per cycle on the synthesized and the final netlist, read from the gate simulation logs of the sign-off run in `THROUGHPUT_RUN` (default `build/signoff/full`) |
 | `make scan-shift-sim`, `make four-state-sim` | the scan shift simulation through all 16 chains, and the four-state simulation of the synthesized netlist in Icarus |
+| `make bench-eco1` | release 1.1's bench, coverage and mutants: `signoff run signoff/logit_proc_eco1.toml --only lock,design,bench,coverage,mutants` on the patched copy in `build/eco1/src` |
+| `make eco1`, `make eco1-gds`, `make eco1-views` | the functional ECO on the 1.0 database, its GDS and views, in `build/eco1/` |
+| `make signoff-run-eco1` and the other `*-eco1` steps | release 1.1's sign-off run and project steps, which `make signoff` runs after 1.0's |
 | `scripts/throughput_k.sh` | the workload at K = 48 and K = 96 |
 | `yosys -c scripts/unit_cells.tcl` | the cells of each unit, from a synthesis that keeps the hierarchy |
 
@@ -151,8 +220,21 @@ At 53% utilization the floorplan gives this outline (run release-3):
 
 ## Open items
 
-None of these fails sign-off. `signoff/pending` keeps the project's own
-rows for them.
+Release 1.1's failures are listed under Release 1.1 above. The items below
+fail no check. `signoff/pending` keeps the project's own rows for the 1.0
+mutant survivor, the timing after the clock tree and the cell count.
+
+- The 1.1 bench has twelve runs, the most that sign-off takes, so
+  `test=flags` replaced the second `test=cases` run, which had another seed
+  and a random initial state (run bench-4).
+- The draw of release 1.1's mutants on the changed modules leaves four
+  survivors in logic that 1.0 already had: `mem_wdata[23]` stuck at 0 in its
+  load, two in the `discard` logic of the register block, and `!core_reset`
+  stuck at 1 in the logit port's ready (run bench-4, section mutants-2).
+  The reasons why no test at the ports catches them rest on simulation,
+  not on a proof.
+- The ECO links `first_node` onto chains up to 103.9 um away, since the
+  shortest chains lie in the exp2 lanes (run eco11-1).
 
 - One mutant survives (runs bench-3 and release-7). The clock-gate enable
   of survivor queue bank 10, row 6 reads bank 11's row counter, which
