@@ -380,8 +380,9 @@ clocks are stopped. The memories lose their contents in a shift, so apply
 both resets and load the memories again afterwards.
 
 Sign-off's timing of scan shift meets setup with 690.9 ps to spare at SS
-and hold with 20.2 ps at SS and 6.5 ps at FF. The closest scan port is
-``scan_in[4]``, with 9.9 ps of hold at FF.
+and hold with 20.2 ps at SS and 6.5 ps at FF. These figures are estimates,
+because the paths at the SRAM macros are timed on their typical-only models.
+The closest scan port is ``scan_in[4]``, with 9.9 ps of hold at FF.
 
 Routing over the block
 ----------------------
